@@ -1,0 +1,21 @@
+# Netlist and estimated parasitics of a flow stage, in sign-off's folder layout
+source flow/load.tcl
+
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
+set out $::env(OUT)/$level
+file mkdir $out/layout $out/parasitics
+read_db $build/$stage.odb
+
+# netlist
+write_verilog $out/layout/final.v
+
+# Placement estimates, with the flow's wire RC, stand in for extraction.
+# They do not change with the corner, so every corner gets the same file.
+source $platform/setRC.tcl
+if {$signal_wire_layer ne ""} {
+  set_wire_rc -signal -layer $signal_wire_layer
+}
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement -spef_file $out/parasitics/SS.spef
+file copy -force $out/parasitics/SS.spef $out/parasitics/TT.spef
+file copy -force $out/parasitics/SS.spef $out/parasitics/FF.spef
