@@ -11,15 +11,17 @@ export SIGNOFF_MODE := func
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 TILE_RTL := $(call rtl_files,ppr_tile)
 CLUSTER_RTL := $(call rtl_files,ppr_cluster)
+TILE_VIEWS := $(BUILD)/ppr_tile/ppr_tile.lef $(BUILD)/ppr_tile/ppr_tile_SS.lib $(BUILD)/ppr_tile/ppr_tile_TT.lib $(BUILD)/ppr_tile/ppr_tile_FF.lib
 COMMON_TCL := flow/load.tcl flow/pins.tcl flow/scan.tcl flow/checks.tcl flow/blocks.tcl flow/report.tcl
 
 .PHONY: all ppr_tile ppr_cluster ci signoff clean check-floorplan test-check-floorplan \
   ppr_tile-synth ppr_tile-floorplan ppr_tile-place ppr_tile-views \
-  ppr_cluster-synth ppr_cluster-floorplan ppr_cluster-place FORCE
+  ppr_cluster-synth ppr_cluster-floorplan ppr_cluster-place \
+  ppr_tile-cts ppr_tile-route ppr_tile-final ppr_cluster-cts ppr_cluster-route ppr_cluster-final FORCE
 
 all: ppr_tile ppr_cluster
-ppr_tile: ppr_tile-place ppr_tile-views
-ppr_cluster: ppr_cluster-place
+ppr_tile: ppr_tile-final ppr_tile-views
+ppr_cluster: ppr_cluster-final
 ci: ppr_tile-place check-floorplan
 
 # A stage runs again only when the content of its inputs changes: each
@@ -39,7 +41,7 @@ endef
 ppr_tile-synth: $(BUILD)/ppr_tile/1_synth.v
 ppr_tile-floorplan: $(BUILD)/ppr_tile/2_floorplan.odb
 ppr_tile-place: $(BUILD)/ppr_tile/3_place.odb
-ppr_tile-views: $(BUILD)/ppr_tile/ppr_tile.lef $(BUILD)/ppr_tile/ppr_tile_SS.lib $(BUILD)/ppr_tile/ppr_tile_FF.lib
+ppr_tile-views: $(TILE_VIEWS)
 
 $(BUILD)/ppr_tile/1_synth.md5: $(TILE_RTL) designs/ppr_tile.json flow/synth.tcl FORCE
 	$(inputs)
@@ -60,13 +62,18 @@ $(BUILD)/ppr_tile/3_place.odb: $(BUILD)/ppr_tile/3_place.md5
 	$(PYTHON_EXE) flow/image.py $(@D)/3_place.def $(@D)/3_place.png $(KIT_LEF)
 	@cat $(@D)/3_place.rpt
 
-# Tile views for the cluster, from the placed tile until it is routed.
-$(BUILD)/ppr_tile/views.md5: $(BUILD)/ppr_tile/3_place.odb flow/views.tcl constraints/ppr_tile.sdc flow/load.tcl FORCE
+# Tile views for the cluster: from the routed tile, or from an earlier
+# stage (TILE_VIEW_SOURCE=3_place) while the tile is being routed.
+TILE_VIEW_SOURCE ?= final
+$(BUILD)/ppr_tile/views.md5: $(BUILD)/ppr_tile/$(TILE_VIEW_SOURCE).odb flow/views.tcl constraints/ppr_tile.sdc flow/load.tcl FORCE
 	$(inputs)
 $(BUILD)/ppr_tile/ppr_tile.lef $(BUILD)/ppr_tile/ppr_tile_SS.lib &: $(BUILD)/ppr_tile/views.md5
-	CORNER=SS $(call openroad,ppr_tile,flow/views.tcl,$(@D)/views_SS.log)
+	VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNER=SS $(call openroad,ppr_tile,flow/views.tcl,$(@D)/views_SS.log)
+$(BUILD)/ppr_tile/ppr_tile_TT.lib: $(BUILD)/ppr_tile/views.md5
+	VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNER=TT $(call openroad,ppr_tile,flow/views.tcl,$(@D)/views_TT.log)
 $(BUILD)/ppr_tile/ppr_tile_FF.lib: $(BUILD)/ppr_tile/views.md5
-	CORNER=FF $(call openroad,ppr_tile,flow/views.tcl,$(@D)/views_FF.log)
+	VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNER=FF $(call openroad,ppr_tile,flow/views.tcl,$(@D)/views_FF.log)
+$(BUILD)/ppr_tile/final.odb: $(BUILD)/ppr_tile/final.gds
 
 # cluster
 ppr_cluster-synth: $(BUILD)/ppr_cluster/1_synth.v
@@ -79,18 +86,67 @@ $(BUILD)/ppr_cluster/1_synth.v: $(BUILD)/ppr_cluster/1_synth.md5
 	DESIGN=ppr_cluster BLACKBOX=ppr_tile OUT=$(@D) RTL="$(CLUSTER_RTL)" yosys -c flow/synth.tcl > $(@D)/1_synth.log 2>&1 || { tail -n 30 $(@D)/1_synth.log; exit 1; }
 	@grep -E "cells$$|Chip area" $(@D)/1_synth_stat.txt
 
-$(BUILD)/ppr_cluster/2_floorplan.md5: $(BUILD)/ppr_cluster/1_synth.v $(BUILD)/ppr_tile/ppr_tile.lef $(BUILD)/ppr_tile/ppr_tile_SS.lib flow/cluster_floorplan.tcl flow/ppr_cluster_settings.tcl flow/ppr_tile_settings.tcl constraints/ppr_cluster.sdc $(COMMON_TCL) FORCE
+$(BUILD)/ppr_cluster/2_floorplan.md5: $(BUILD)/ppr_cluster/1_synth.v $(TILE_VIEWS) flow/cluster_floorplan.tcl flow/ppr_cluster_settings.tcl flow/ppr_tile_settings.tcl constraints/ppr_cluster.sdc $(COMMON_TCL) FORCE
 	$(inputs)
 $(BUILD)/ppr_cluster/2_floorplan.odb: $(BUILD)/ppr_cluster/2_floorplan.md5
 	$(call openroad,ppr_cluster,flow/cluster_floorplan.tcl,$(@D)/2_floorplan.log)
 	@cat $(@D)/2_floorplan.rpt
 
-$(BUILD)/ppr_cluster/3_place.md5: $(BUILD)/ppr_cluster/2_floorplan.odb $(BUILD)/ppr_tile/ppr_tile.lef $(BUILD)/ppr_tile/ppr_tile_SS.lib flow/place.tcl flow/ppr_cluster_settings.tcl constraints/ppr_cluster.sdc $(COMMON_TCL) FORCE
+$(BUILD)/ppr_cluster/3_place.md5: $(BUILD)/ppr_cluster/2_floorplan.odb $(TILE_VIEWS) flow/place.tcl flow/ppr_cluster_settings.tcl constraints/ppr_cluster.sdc $(COMMON_TCL) FORCE
 	$(inputs)
 $(BUILD)/ppr_cluster/3_place.odb: $(BUILD)/ppr_cluster/3_place.md5
 	$(call openroad,ppr_cluster,flow/place.tcl,$(@D)/3_place.log)
 	$(PYTHON_EXE) flow/image.py $(@D)/3_place.def $(@D)/3_place.png $(KIT_LEF) $(BUILD)/ppr_tile/ppr_tile.lef
 	@cat $(@D)/3_place.rpt
+
+# Clock tree, routing and stream-out, the same stages at both levels.
+# Hold is repaired at SS and FF together. Views are written one corner
+# per session, since with several loaded the fast view gets slow delays.
+define back_end
+$(1)-cts: $(BUILD)/$(1)/4_cts.odb
+$(1)-global-route: $(BUILD)/$(1)/5_1_global_route.odb
+$(1)-route: $(BUILD)/$(1)/5_route.odb
+$(1)-final: $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/4_cts.md5: $(BUILD)/$(1)/3_place.odb flow/cts.tcl flow/$(1)_settings.tcl constraints/$(1).sdc $(COMMON_TCL) $(2) FORCE
+	$$(inputs)
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.md5
+	CORNERS="SS FF" $$(call openroad,$(1),flow/cts.tcl,$$(@D)/4_cts.log)
+	@cat $$(@D)/4_cts.rpt
+
+$(BUILD)/$(1)/5_1_global_route.md5: $(BUILD)/$(1)/4_cts.odb flow/global_route.tcl flow/$(1)_settings.tcl constraints/$(1).sdc $(COMMON_TCL) FORCE
+	$$(inputs)
+$(BUILD)/$(1)/5_1_global_route.odb: $(BUILD)/$(1)/5_1_global_route.md5
+	CORNERS="SS FF" $$(call openroad,$(1),flow/global_route.tcl,$$(@D)/5_1_global_route.log)
+	@cat $$(@D)/5_2_global_route_repaired.rpt
+
+$(BUILD)/$(1)/5_route.md5: $(BUILD)/$(1)/5_1_global_route.odb flow/route.tcl flow/$(1)_settings.tcl constraints/$(1).sdc $(COMMON_TCL) FORCE
+	$$(inputs)
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.md5
+	$$(call openroad,$(1),flow/route.tcl,$$(@D)/5_route.log)
+	@grep -c "violation" $$(@D)/5_route_drc.rpt || true
+
+# Timing ECO on the routed database, rerouting only the touched nets
+$(BUILD)/$(1)/6_eco.md5: $(BUILD)/$(1)/5_route.odb flow/eco.tcl flow/$(1)_settings.tcl constraints/$(1).sdc $(COMMON_TCL) FORCE
+	$$(inputs)
+$(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.md5
+	CORNERS="SS FF" $$(call openroad,$(1),flow/eco.tcl,$$(@D)/6_eco.log)
+	@cat $$(@D)/6_eco.rpt
+
+$(BUILD)/$(1)/final.md5: $(BUILD)/$(1)/6_eco.odb flow/finish.tcl flow/gds.py $(2) FORCE
+	$$(inputs)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.md5
+	$$(call openroad,$(1),flow/finish.tcl,$$(@D)/final.log)
+	klayout -zz -r flow/gds.py -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd def_file=$$(@D)/final.def -rd top=$(1) -rd out=$$@ \
+	  -rd lefs="$(KIT_LEF) $(3)" -rd layouts="$(KIT_GDS) $(4)" > $$(@D)/gds.log 2>&1 || { tail -n 20 $$(@D)/gds.log; exit 1; }
+	$(PYTHON_EXE) flow/image.py $$(@D)/final.def $$(@D)/final.png $(KIT_LEF) $(3)
+endef
+
+KIT_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds SL_220121a.gds R_220121a.gds)
+$(eval $(call back_end,ppr_tile,,,))
+$(eval $(call back_end,ppr_cluster,$(TILE_VIEWS),$(BUILD)/ppr_tile/ppr_tile.lef,$(BUILD)/ppr_tile/final.gds))
+$(BUILD)/ppr_cluster/final.md5: $(BUILD)/ppr_tile/final.gds
 
 # floorplan check, and its demonstration on a bad input
 check-floorplan: $(BUILD)/ppr_tile/3_place.odb
@@ -103,10 +159,159 @@ test-check-floorplan: $(BUILD)/ppr_tile/3_place.odb
 	    echo "$$case: the check passed a bad input"; exit 1; \
 	  else echo "$$case: failed as expected"; fi; \
 	done
+	if [ -f $(BUILD)/ppr_cluster/3_place.odb ]; then \
+	  LEVEL=ppr_cluster $(OPENROAD) tests/cases/cluster_chain_order.tcl > $(BUILD)/ppr_cluster/test_chain_order.log 2>&1; \
+	  if LEVEL=ppr_cluster ODB=$(BUILD)/ppr_cluster/test_chain_order.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
+	    echo "cluster_chain_order: the check passed a bad input"; exit 1; \
+	  else echo "cluster_chain_order: failed as expected"; fi; \
+	fi
 
+# Checks across the levels that sign-off does not make: flat timing, clock
+# insertion, SLVT share and IR drop per tile instance. They read the final
+# netlists, parasitics and drop maps that sign-off writes under SIGNOFF_OUT.
+# Before sign-off, 'make analysis-views' writes the netlists of a flow stage
+# (ANALYSIS_STAGE) with estimated parasitics in the same layout, and
+# SIGNOFF_OUT=$(BUILD)/analysis/3_place runs the timing checks on those.
+ANALYSIS := $(BUILD)/analysis
+ANALYSIS_STAGE := 3_place
+SIGNOFF_OUT := $(BUILD)/signoff
+export SIGNOFF_OUT
+STA := sta -no_init -no_splash -threads 4 -exit
+
+.PHONY: analysis analysis-views flat-timing clock-insertion slvt-share ir-instances \
+  test-analysis test-flat-timing test-clock-insertion test-slvt-share test-ir-instances
+
+analysis: flat-timing clock-insertion slvt-share ir-instances
+
+analysis-views:
+	@mkdir -p $(ANALYSIS)/$(ANALYSIS_STAGE)
+	STAGE=$(ANALYSIS_STAGE) OUT=$(ANALYSIS)/$(ANALYSIS_STAGE) \
+	  $(call openroad,ppr_tile,scripts/stage_views.tcl,$(ANALYSIS)/$(ANALYSIS_STAGE)/ppr_tile.log)
+	STAGE=$(ANALYSIS_STAGE) OUT=$(ANALYSIS)/$(ANALYSIS_STAGE) \
+	  $(call openroad,ppr_cluster,scripts/stage_views.tcl,$(ANALYSIS)/$(ANALYSIS_STAGE)/ppr_cluster.log)
+
+# One session a mode and corner; the summary collects their last lines.
+flat-timing:
+	@mkdir -p $(ANALYSIS)/flat_timing
+	@summary=$(ANALYSIS)/flat_timing/summary.txt; rm -f $$summary; status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  log=$(ANALYSIS)/flat_timing/$${mode}_$$corner.log; \
+	  SIGNOFF_MODE=$$mode CORNER=$$corner $(STA) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep "^FAIL" $$log; \
+	  grep "^flat timing" $$log >> $$summary || { echo "flat timing $$mode $$corner: no result, see $$log" >> $$summary; status=1; }; \
+	done; done; \
+	cat $$summary; exit $$status
+
+clock-insertion:
+	@mkdir -p $(ANALYSIS)/clock_insertion
+	@summary=$(ANALYSIS)/clock_insertion/summary.txt; rm -f $$summary; status=0; \
+	for corner in SS TT FF; do \
+	  log=$(ANALYSIS)/clock_insertion/$$corner.log; \
+	  SIGNOFF_MODE=func CORNER=$$corner $(STA) scripts/clock_insertion.tcl > $$log 2>&1 || status=1; \
+	  grep "^FAIL" $$log; \
+	  grep "^clock insertion" $$log >> $$summary || { echo "clock insertion $$corner: no result, see $$log" >> $$summary; status=1; }; \
+	done; \
+	cat $$summary; exit $$status
+
+slvt-share:
+	tclsh scripts/slvt_share.tcl
+
+ir-instances:
+	$(OPENROAD) scripts/ir_instances.tcl
+
+# Each check on its bad inputs in tests/cases: it must fail, and for the
+# reason given. The IR check must also pass its good case.
+# expect_failure NAME REASON COMMAND
+define expect_failure
+	@mkdir -p $(ANALYSIS)/tests
+	@if $(3) > $(ANALYSIS)/tests/$(1).log 2>&1; then echo "$(1): the check passed a bad input"; exit 1; fi; \
+	if grep -q -e "$(2)" $(ANALYSIS)/tests/$(1).log; then echo "$(1): failed as expected ($(2))"; \
+	else echo "$(1): failed for another reason"; grep "^FAIL" $(ANALYSIS)/tests/$(1).log; exit 1; fi
+endef
+
+test-analysis: test-flat-timing test-clock-insertion test-slvt-share test-ir-instances
+
+test-flat-timing:
+	$(call expect_failure,flat_timing_missing,tests/absent.v is missing,\
+	  TILE_NETLIST=tests/absent.v REPORT_DIR=$(ANALYSIS)/tests $(STA) scripts/flat_timing.tcl)
+	$(call expect_failure,flat_timing_unmatched,FAIL: .*ing8_data,\
+	  SDC=tests/cases/flat_timing_unmatched.sdc REPORT_DIR=$(ANALYSIS)/tests/unmatched $(STA) scripts/flat_timing.tcl)
+	$(call expect_failure,flat_timing_uncertainty,FAIL: setup WNS,\
+	  SDC=tests/cases/flat_timing_uncertainty.sdc REPORT_DIR=$(ANALYSIS)/tests/uncertainty $(STA) scripts/flat_timing.tcl)
+	$(call expect_failure,flat_timing_one_net,FAIL: [0-9]* drivers have no parasitics,\
+	  TILE_SPEF=tests/cases/flat_timing_one_net.spef REPORT_DIR=$(ANALYSIS)/tests/one_net $(STA) scripts/flat_timing.tcl)
+
+test-clock-insertion:
+	$(call expect_failure,clock_insertion_late_tile,FAIL: skew over all flops,\
+	  SDC=tests/cases/clock_insertion_late_tile.sdc REPORT_DIR=$(ANALYSIS)/tests/late_tile $(STA) scripts/clock_insertion.tcl)
+
+test-slvt-share:
+	$(call expect_failure,slvt_over,SLVT share: .*FAIL,\
+	  TILE_NETLIST=tests/cases/slvt_over/ppr_tile.v CLUSTER_NETLIST=tests/cases/slvt_over/ppr_cluster.v \
+	  REPORT=$(ANALYSIS)/tests/slvt_over.rpt tclsh scripts/slvt_share.tcl)
+
+IR_CASE := CLUSTER_DEF=tests/cases/ir_cluster.def CLUSTER_LEFS=tests/cases/ir_tile.lef TILE_IR=tests/cases/ir_tile
+test-ir-instances:
+	@mkdir -p $(ANALYSIS)/tests
+	$(IR_CASE) CLUSTER_IR=tests/cases/ir_cluster_good REPORT=$(ANALYSIS)/tests/ir_good.rpt \
+	  $(OPENROAD) scripts/ir_instances.tcl > $(ANALYSIS)/tests/ir_good.log 2>&1 || { cat $(ANALYSIS)/tests/ir_good.log; exit 1; }
+	@grep "^IR drop" $(ANALYSIS)/tests/ir_good.log
+	$(call expect_failure,ir_over,FAIL: u_tile3 VDD,\
+	  $(IR_CASE) CLUSTER_IR=tests/cases/ir_cluster_over REPORT=$(ANALYSIS)/tests/ir_over.rpt $(OPENROAD) scripts/ir_instances.tcl)
+	$(call expect_failure,ir_columns,columns .* expected,\
+	  $(IR_CASE) CLUSTER_IR=tests/cases/ir_cluster_columns REPORT=$(ANALYSIS)/tests/ir_columns.rpt $(OPENROAD) scripts/ir_instances.tcl)
+
+# Gate-level checks: a scan shift through every chain, and a four-state
+# reset from an unknown state. They read the final netlists, or the ones
+# named by TILE_GATES and CLUSTER_GATES, such as the placed tile that
+# 'make gatesim-placed' writes.
+TILE_GATES ?= $(BUILD)/ppr_tile/final.v
+CLUSTER_GATES ?= $(BUILD)/ppr_cluster/final.v
+GATESIM := $(BUILD)/gatesim
+
+.PHONY: gatesim-placed scan-shift reset-xsim test-scan-shift test-reset-xsim
+
+gatesim-placed:
+	@mkdir -p $(GATESIM)
+	ODB=$(BUILD)/ppr_tile/3_place.odb OUT=$(GATESIM)/ppr_tile_placed.v $(OPENROAD) scripts/write_netlist.tcl
+
+scan-shift:
+	scripts/scan_shift.sh ppr_tile $(TILE_GATES)
+	scripts/scan_shift.sh ppr_cluster $(CLUSTER_GATES) $(TILE_GATES)
+
+reset-xsim:
+	scripts/reset_xsim.sh ppr_cluster rtl
+	scripts/reset_xsim.sh ppr_tile $(TILE_GATES)
+	scripts/reset_xsim.sh ppr_cluster $(CLUSTER_GATES) $(TILE_GATES)
+
+# Each bad input must fail, and on the chain or output that it breaks.
+# gatesim_failure CASE REASON COMMAND
+define gatesim_failure
+	@mkdir -p $(GATESIM)/tests
+	@if CASE=tests/cases/$(1) $(3) > $(GATESIM)/tests/$(basename $(1)).log 2>&1; then \
+	  echo "$(1): the check passed a bad input"; exit 1; fi; \
+	if grep -q -e "$(2)" $(GATESIM)/tests/$(basename $(1)).log; then echo "$(1): failed as expected ($(2))"; \
+	else echo "$(1): failed for another reason"; tail -n 5 $(GATESIM)/tests/$(basename $(1)).log; exit 1; fi
+endef
+
+test-scan-shift:
+	$(call gatesim_failure,scan_shift_si_tied.edit,^5 .*FAIL,scripts/scan_shift.sh ppr_tile $(TILE_GATES))
+	$(call gatesim_failure,scan_shift_se_low.edit,^2 .*FAIL,scripts/scan_shift.sh ppr_tile $(TILE_GATES))
+
+test-reset-xsim:
+	$(call gatesim_failure,reset_xsim_desc_valid_loop.edit,RESET desc_valid unknown,scripts/reset_xsim.sh ppr_tile $(TILE_GATES))
+	$(call gatesim_failure,reset_xsim_pending_count.patch,RESET cfg_out_valid unknown,scripts/reset_xsim.sh ppr_cluster rtl)
+
+# Every level from its sources to GDS, the sign-off command on each, then
+# the project's own checks on the final netlists and sign-off's outputs.
+# Every step runs, so that one run lists every miss; the target fails if
+# any of them failed.
 signoff: all check-floorplan
-	signoff run signoff/ppr_tile.toml
-	signoff run signoff/ppr_cluster.toml
+	status=0; \
+	signoff run signoff/ppr_tile.toml || status=1; \
+	signoff run signoff/ppr_cluster.toml || status=1; \
+	$(MAKE) -k scan-shift reset-xsim analysis || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/ppr_tile $(BUILD)/ppr_cluster

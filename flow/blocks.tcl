@@ -33,3 +33,21 @@ proc move_cells_off_blocks {{margin 0.5}} {
   }
   return $moved
 }
+
+# The M7 crossings over the tiles are kept from repair, but repair_timing
+# stops with ODB-0372 when a pin swap or resize reaches a gate on such a
+# net. They are released for timing repair, and its cells moved off the
+# tiles afterwards.
+proc release_crossings {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc hold_crossings {nets} {
+  foreach net $nets { $net setDoNotTouch 1 }
+}

@@ -40,3 +40,15 @@ proc check_stage {} {
     utl::error FLW 31 "check_setup is not clean: [lrange $problems 0 4]"
   }
 }
+
+# Hold repair within a share of new buffers. When the share runs out
+# (RSZ-0060) the stage goes on, and the misses that are left show in its
+# report and in sign-off.
+proc repair_hold {margin buffer_percent} {
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent} message]} {
+    if {![string match *RSZ-0060* $message] && ![string match "*Max buffer count*" $message]} {
+      error $message
+    }
+    utl::warn FLW 32 "hold repair stopped at its buffer share: $message"
+  }
+}

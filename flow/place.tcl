@@ -49,7 +49,11 @@ foreach region [$block getRegions] {
 }
 
 # scan chains by location
-set lengths [stitch_scan_chains $scan_chains location 10.0 $scan_never_last]
+if {$scan_tile_chains} {
+  set lengths [stitch_block_chains $scan_chains $scan_tile_chains 10.0 $scan_never_last]
+} else {
+  set lengths [stitch_scan_chains $scan_chains location 10.0 $scan_never_last]
+}
 puts "Scan chains: $lengths"
 
 # repair and legalize

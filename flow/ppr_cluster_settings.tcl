@@ -37,6 +37,11 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set layer_adjustment 0.25
+# The top's first pass is routed with whatever overflow is left after
+# 20 rounds, so that detailed routing and sign-off show every miss; the
+# ingress strips hold the hold buffers of run 007.
+set congestion_iterations 20
+set global_route_options -allow_congestion
 # The top's long nets cross the tiles on M7, the only layer above them, so
 # wires are estimated with its resistance rather than the kit's average.
 set signal_wire_layer M7
@@ -47,5 +52,38 @@ set place_density 0.60
 # over the tiles, so the top keeps none and repairs after placement.
 set keep_resize_overflow 0.0
 set scan_chains 16
+# every cluster chain runs through four of its tile's chains
+set scan_tile_chains 8
 set scan_never_last u_reset_sync.first_stage*
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+
+# Clock tree of our own: a trunk from the pin, and a balanced tree for
+# each branch (tiles' pins, the three strips, the channels), balanced to
+# the tiles' pins plus the tiles' own insertion (flow/clock_branches.tcl).
+# For each branch by name: leaf size, leaf buffer, node buffer, largest
+# leaf span (um).
+set clock_branches 1
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_branch_trees {
+  clk_tiles {2 BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL 0}
+  clk_channels* {20 BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL 0}
+  * {20 BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL 0}
+}
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_wire_layer M5
+set hold_margin 5
+set hold_buffer_percent 20
+# Hold repair may use the kit's delay cells, which the placement bars.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set route_threads 8
+# The first full pass stops detailed routing after the first route and two
+# rounds of repair, where the tile still had thousands of markers, so that
+# the run ends within a working day and sign-off lists what is left
+# (runs/009).
+set route_iterations 3
+set fill_cells {}
+foreach flavor {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}

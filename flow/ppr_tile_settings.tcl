@@ -29,11 +29,39 @@ set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
 set layer_adjustment 0.25
+set congestion_iterations 100
+set global_route_options {}
 set signal_wire_layer ""
 
 # placement
 set place_density 0.62
 set keep_resize_overflow 1.0
 set scan_chains 8
+set scan_tile_chains 0
 set scan_never_last ""
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+
+# clock tree
+set clock_branches 0
+# SLVT buffers keep the tree inside its 290 ps; they are a few hundred cells.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_wire_layer M5
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set hold_margin 5
+set hold_buffer_percent 20
+# Hold repair may use the kit's delay cells, which the placement bars.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set route_threads 8
+# The first full pass stops detailed routing after the first route and two
+# rounds of repair, where the tile still had thousands of markers, so that
+# the run ends within a working day and sign-off lists what is left
+# (runs/009).
+set route_iterations 3
+set fill_cells {}
+foreach flavor {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}

@@ -64,25 +64,52 @@ proc chain_tail {block c} {
 
 # Stitches every scan flop into the given number of chains of equal length.
 # With order "location" the flops are walked in a serpentine over bands of
-# the given height, so that each chain covers one compact region. No chain
-# ends on a flop whose name matches never_last (a synchronizer's first
-# stage), since its output may be metastable.
+# the given height, so that each chain covers one compact region. With
+# order "clock" the walk goes over the clock tree's leaf nets instead,
+# each at the centre of its flops, and takes a leaf's flops in a row, so
+# that a shift crosses between leaves, and needs hold repair, only at
+# their ends. No chain ends on a flop whose name matches never_last (a
+# synchronizer's first stage), since its output may be metastable.
 proc stitch_scan_chains {chains order {band 10.0} {never_last ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  if {$order eq "clock"} {
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      set leaf [[$inst findITerm CLK] getNet]
+      lassign [$inst getLocation] x y
+      dict lappend leaves $leaf [list $x $y]
+    }
+    dict for {leaf points} $leaves {
+      set x_sum 0.0
+      set y_sum 0.0
+      foreach point $points {
+        set x_sum [expr {$x_sum + [lindex $point 0]}]
+        set y_sum [expr {$y_sum + [lindex $point 1]}]
+      }
+      set centres($leaf) [list [expr {$x_sum / [llength $points]}] [expr {$y_sum / [llength $points]}]]
+    }
+  }
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {$order eq "location"} {
-      lassign [$inst getLocation] x y
+    if {$order in {location clock}} {
+      if {$order eq "clock"} {
+        lassign $centres([[$inst findITerm CLK] getNet]) x y
+      } else {
+        lassign [$inst getLocation] x y
+      }
       set row [expr {int($y / ($band * $dbu))}]
-      set key [list $row [expr {$row % 2 ? -$x : $x}]]
+      set key [list $row [expr {round($row % 2 ? -$x : $x)}]]
     } else {
       set key [list 0 0]
     }
     lappend flops [list {*}$key [$inst getName] $inst]
   }
   set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]]
+  if {$order eq "clock"} {
+    set flops [order_within_leaves $flops]
+  }
 
   set total [llength $flops]
   if {$total < $chains} {
@@ -115,4 +142,179 @@ proc stitch_scan_chains {chains order {band 10.0} {never_last ""}} {
     set first [expr {$last + 1}]
   }
   return $lengths
+}
+
+# Cluster chains. Chain c = 2t + h runs from scan_in[c] through an even
+# share of the top's flops east of the west strip, then through chains 4h
+# to 4h+3 of tile t in order, then through an even share of the west
+# strip's flops to scan_out[c]. The east flops are dealt out by x, so that
+# chains 4k to 4k+3 take the flops under and over column k, where their
+# tiles stand, and the west flops by y. Each chain thus ends next to its
+# scan_out pin rather than at a tile up to 450 um away. No chain ends on
+# a flop whose name matches never_last.
+proc stitch_block_chains {chains tile_chains {band 10.0} {never_last ""}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set west_limit ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set x [[$inst getBBox] xMin]
+      if {$west_limit eq "" || $x < $west_limit} { set west_limit $x }
+    }
+  }
+  set east {}
+  set west {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$x < $west_limit} {
+      lappend west [list $y $x [$inst getName] $inst]
+    } else {
+      lappend east [list $x $y [$inst getName] $inst]
+    }
+  }
+  set east [lsort -integer -index 0 [lsort -index 2 $east]]
+  set west [lsort -integer -index 0 [lsort -index 2 $west]]
+  set per_tile [expr {$chains / 8}]
+  set segments [expr {$tile_chains / $per_tile}]
+
+  set ties {}
+  set lengths {}
+  for {set c 0} {$c < $chains} {incr c} {
+    # east share, a serpentine over bands
+    set share {}
+    foreach entry [lrange $east [expr {$c * [llength $east] / $chains}] [expr {($c + 1) * [llength $east] / $chains - 1}]] {
+      lassign $entry x y name inst
+      set row [expr {int($y / ($band * $dbu))}]
+      lappend share [list $row [expr {$row % 2 ? -$x : $x}] $name $inst]
+    }
+    set share [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $share]]]
+    set previous [chain_head $block $c]
+    foreach entry $share {
+      set previous [link_scan_flop $block [lindex $entry 3] $previous]
+    }
+    set length [llength $share]
+
+    # tile segments
+    set tile [$block findInst "u_tile[expr {$c / $per_tile}]"]
+    if {$tile eq "NULL"} {
+      utl::error FLW 12 "no tile instance for chain $c"
+    }
+    set start [expr {($c % $per_tile) * $segments}]
+    for {set k $start} {$k < $start + $segments} {incr k} {
+      set scan_in [$tile findITerm "scan_in\[$k\]"]
+      set tie [$scan_in getNet]
+      if {$tie ne "NULL"} { lappend ties $tie }
+      $scan_in disconnect
+      $scan_in connect $previous
+      set scan_out [$tile findITerm "scan_out\[$k\]"]
+      set previous [$scan_out getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$tile getName]_scan_out_$k"]
+        $scan_out connect $previous
+      }
+    }
+
+    # west share, in order of y, never ending on never_last
+    set share [lrange $west [expr {$c * [llength $west] / $chains}] [expr {($c + 1) * [llength $west] / $chains - 1}]]
+    if {$never_last ne "" && [llength $share] > 1 && [string match $never_last [lindex $share end 2]]} {
+      set share [lreplace $share end-1 end [lindex $share end] [lindex $share end-1]]
+    }
+    foreach entry $share {
+      set previous [link_scan_flop $block [lindex $entry 3] $previous]
+    }
+    incr length [llength $share]
+
+    set tail [chain_tail $block $c]
+    $tail disconnect
+    $tail connect $previous
+    lappend lengths $length
+  }
+
+  # tie cells that only held the tiles' scan inputs
+  foreach net [lsort -unique $ties] {
+    if {[$net isSpecial]} continue
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads } else { lappend drivers [$iterm getInst] }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      foreach inst $drivers { odb::dbInst_destroy $inst }
+      odb::dbNet_destroy $net
+    }
+  }
+  return $lengths
+}
+
+# Connects a flop's scan input to the given net; returns its output net
+proc link_scan_flop {block inst previous} {
+  set si [$inst findITerm SI]
+  $si disconnect
+  $si connect $previous
+  set qn [$inst findITerm QN]
+  set net [$qn getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+    $qn connect $net
+  }
+  return $net
+}
+
+# Flops of one leaf (equal sort keys) in nearest-neighbour order, starting
+# next to the previous leaf's last flop
+proc order_within_leaves {flops} {
+  set ordered {}
+  set last_x 0
+  set last_y 0
+  set index 0
+  while {$index < [llength $flops]} {
+    set key [lrange [lindex $flops $index] 0 1]
+    set end $index
+    while {$end + 1 < [llength $flops] && [lrange [lindex $flops [expr {$end + 1}]] 0 1] eq $key} {
+      incr end
+    }
+    set left [lrange $flops $index $end]
+    while {[llength $left]} {
+      set best 0
+      set best_distance ""
+      for {set i 0} {$i < [llength $left]} {incr i} {
+        lassign [[lindex $left $i 3] getLocation] x y
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      set entry [lindex $left $best]
+      lassign [[lindex $entry 3] getLocation] last_x last_y
+      lappend ordered $entry
+      set left [lreplace $left $best $best]
+    }
+    set index [expr {$end + 1}]
+  }
+  return $ordered
+}
+
+# Buffers left driving nothing once chains are restitched. The tree's
+# own dummy loads stay.
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL" && [$input getSigType] eq "CLOCK"} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
 }

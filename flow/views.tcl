@@ -8,11 +8,16 @@ read_db $build/$stage.odb
 # into every arc, and with scan enable free so that both capture and
 # shift arcs are in the model.
 set ::env(SDC_VIEW) 1
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_constraints
 source $platform/setRC.tcl
-estimate_parasitics -placement
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+if {$stage eq "final"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/${level}_$corner.spef
+} else {
+  estimate_parasitics -placement
 }
 
 # write_timing_model includes the source latency in the model

@@ -68,8 +68,10 @@ proc pin_of {name} {
   return [list $edge [[$box getTechLayer] getName] $x $y]
 }
 
-# scan chains: each scan_in[c] reaches scan_out[c] through scan flops only
-# (buffers aside), and every scan flop is on exactly one chain
+# Scan chains: each scan_in[c] reaches scan_out[c] through scan flops only
+# (buffers aside), and every scan flop is on exactly one chain. In the
+# cluster, chain c = 2t + h runs through chains 4h to 4h+3 of tile t, in
+# that order, with the top's flops before and after them.
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -82,6 +84,8 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
         lappend found $inst
+      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+        lappend found $iterm
       } elseif {[string match BUF* [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
@@ -92,7 +96,7 @@ proc scan_loads {net} {
   }
   return $found
 }
-proc check_chains {chains} {
+proc check_chains {chains {through_tiles 0}} {
   set block [ord::get_db_block]
   set on_chain {}
   for {set c 0} {$c < $chains} {incr c} {
@@ -103,6 +107,7 @@ proc check_chains {chains} {
     }
     set net [$bterm getNet]
     set length 0
+    set segments {}
     unset -nocomplain last
     while 1 {
       set loads [scan_loads $net]
@@ -111,7 +116,28 @@ proc check_chains {chains} {
         break
       }
       set load [lindex $loads 0]
+      if {[string match *dbITerm* $load]} {
+        set tile [$load getInst]
+        set pin [[$load getMTerm] getName]
+        set segment [llength $segments]
+        set want "u_tile[expr {$c / 2}] scan_in\[[expr {($c % 2) * 4 + $segment}]\]"
+        if {$segment >= 4 || "[$tile getName] $pin" ne $want} {
+          fail "chain $c enters [$tile getName] $pin, not $want"
+          break
+        }
+        lappend segments $pin
+        unset -nocomplain last
+        set net [[$tile findITerm [string map {scan_in scan_out} $pin]] getNet]
+        if {$net eq "NULL"} {
+          fail "chain $c: [$tile getName] [string map {scan_in scan_out} $pin] drives nothing"
+          break
+        }
+        continue
+      }
       if {[string match *dbBTerm* $load]} {
+        if {$through_tiles && [llength $segments] != 4} {
+          fail "chain $c ends after [llength $segments] tile chains, not 4"
+        }
         if {[$load getName] ne "scan_out\[$c\]"} {
           fail "chain $c ends at [$load getName]"
         }
@@ -129,7 +155,7 @@ proc check_chains {chains} {
       incr length
       set net [[$load findITerm QN] getNet]
     }
-    puts "chain $c: $length flops"
+    puts "chain $c: $length flops[expr {$through_tiles ? " and tile chains $segments" : ""}]"
   }
   set missing 0
   foreach inst [$block getInsts] {
@@ -270,7 +296,7 @@ if {$level eq "ppr_tile"} {
     }
   }
 
-  check_chains $cluster_chains
+  check_chains $cluster_chains 1
 }
 
 if {[llength $failures]} {

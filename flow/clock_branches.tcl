@@ -1,0 +1,237 @@
+# The top's clock in branches: the tiles' clock pins, the flops of each
+# strip, and the flops in the channels between the tiles. One tree over the whole top put its inner buffers over the
+# tiles, where legalization moved them away, and spread the strips' flops
+# over 211 ps (run 007). Each branch here gets a root buffer at the centre
+# of its sinks and a tree of its own, and the branches are then balanced
+# by delay buffers ahead of their roots.
+
+# A channel's flops join the nearest vertical channel (0 at the west
+# strip's edge), so that no tree node lies over a tile.
+proc clock_branch_of {inst west_limit lower upper pitch} {
+  if {[[$inst getMaster] isBlock]} { return tiles }
+  lassign [$inst getLocation] x y
+  if {$x < $west_limit} { return west }
+  if {$y < $lower} { return south }
+  if {$y > $upper} { return north }
+  return channels[expr {int(($x - $west_limit + $pitch / 2) / $pitch)}]
+}
+
+proc split_clock_branches {root_master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set db [ord::get_db]
+  set clock [[$block findBTerm clk] getNet]
+  set west_limit ""
+  set lower ""
+  set upper ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$west_limit eq "" || [$box xMin] < $west_limit} { set west_limit [$box xMin] }
+    if {$lower eq "" || [$box yMin] < $lower} { set lower [$box yMin] }
+    if {$upper eq "" || [$box yMax] > $upper} { set upper [$box yMax] }
+    lappend lefts [$box xMin]
+  }
+  # column pitch; a mirrored tile may stand a few nm off its column
+  set columns {}
+  foreach left [lsort -integer $lefts] {
+    if {![llength $columns] || $left - [lindex $columns end] > $dbu} { lappend columns $left }
+  }
+  set pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+
+  set sinks {}
+  set ::clock_branch_sinks {}
+  foreach iterm [$clock getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    dict lappend sinks [clock_branch_of $inst $west_limit $lower $upper $pitch] $iterm
+  }
+
+  # Trunk: a root buffer at the clock pin drives the roots of the south
+  # strip and of the tiles, and a buffer at the die's centre, which drives
+  # the other roots, with a repeater half way to any root more than 150 um
+  # from it. The tiles' path is the shortest, since their own tree follows.
+  lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
+  set die [$block getDieArea]
+  set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set centre_y [expr {($lower + $upper) / 2}]
+  set trunk [clock_buffer $block $root_master clkroot $pin_x $pin_y $clock]
+  set centre [clock_buffer $block $root_master clkroot_centre $centre_x $centre_y $trunk]
+  set nets {}
+  dict for {branch iterms} $sinks {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set x [expr {round($x_sum / [llength $iterms])}]
+    set y [expr {round($y_sum / [llength $iterms])}]
+    set feed [expr {$branch in {south tiles} ? $trunk : $centre}]
+    if {$branch ni {south tiles} && abs($x - $centre_x) + abs($y - $centre_y) > 150 * $dbu} {
+      set feed [clock_buffer $block $root_master clkrepeat_$branch \
+        [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}] $feed]
+    }
+    set net [clock_buffer $block $root_master clkroot_$branch $x $y $feed]
+    $net rename clk_$branch
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "Clock branch $branch: [llength $iterms] sinks"
+    dict set ::clock_branch_sinks $branch [lmap iterm $iterms {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    lappend nets clk_$branch
+  }
+  return $nets
+}
+
+# A clock buffer placed at (x, y) and fed from the given net; returns its
+# output net
+proc clock_buffer {block master name x y input} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# Latency of the tile's port registers behind its clock pin, from the
+# tile's timing view at the session's corner
+proc tile_insertion {lib_file} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    utl::error FLW 50 "$lib_file has no max_clock_tree_path"
+  }
+  return $value
+}
+
+# Mean late arrival of the clock at a branch's sinks, at the session's
+# first corner
+proc branch_latency {branch} {
+  set sum 0.0
+  foreach name [dict get $::clock_branch_sinks $branch] {
+    set sum [expr {$sum + [get_property [sta::find_pin $name] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength [dict get $::clock_branch_sinks $branch]]}]
+}
+
+proc delay_ahead_of {branch master} {
+  set block [ord::get_db_block]
+  set root [$block findInst clkroot_$branch]
+  set input [$root findITerm A]
+  set net [$input getNet]
+  set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkdelay_${branch}_*]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkdelay_${branch}_$count]
+  $buffer setLocation {*}[$root getLocation]
+  $buffer setPlacementStatus PLACED
+  set new [odb::dbNet_create $block clkdelay_${branch}_${count}_net]
+  $new setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new
+  $input disconnect
+  $input connect $new
+}
+
+# Delays every branch to the latest: the strips' flops to the tiles' pins
+# plus the tiles' own insertion to their port registers.
+proc balance_clock_branches {master tile_offset} {
+  set latency {}
+  dict for {branch sinks} $::clock_branch_sinks {
+    set value [branch_latency $branch]
+    if {$branch eq "tiles"} { set value [expr {$value + $tile_offset}] }
+    dict set latency $branch $value
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latency]]
+  dict for {branch value} $latency {
+    set deficit [expr {$target - $value}]
+    if {$deficit < 10} continue
+    set count 0
+    while {$deficit >= 10} {
+      delay_ahead_of $branch $master
+      incr count
+      estimate_parasitics -placement
+      set now [expr {[branch_latency $branch] + ($branch eq "tiles" ? $tile_offset : 0)}]
+      set step [expr {($now - $value) / $count}]
+      set deficit [expr {$target - $now}]
+      # add the rest at the measured step, then measure again
+      set more [expr {int(0.75 * ($deficit - $step / 2) / $step)}]
+      for {set i 0} {$i < $more} {incr i} { delay_ahead_of $branch $master }
+      incr count $more
+      if {$more > 0} {
+        estimate_parasitics -placement
+        set now [expr {[branch_latency $branch] + ($branch eq "tiles" ? $tile_offset : 0)}]
+        set deficit [expr {$target - $now}]
+      }
+      if {$deficit < $step / 2} break
+    }
+    puts [format "Clock branch %s: %.1f ps, %d delay buffers" $branch $value $count]
+  }
+  estimate_parasitics -placement
+  dict for {branch sinks} $::clock_branch_sinks {
+    set value [branch_latency $branch]
+    if {$branch eq "tiles"} { set value [expr {$value + $tile_offset}] }
+    puts [format "Clock branch %s: %.1f ps after balancing (target %.1f)" $branch $value $target]
+  }
+}
+
+# A balanced binary tree over a branch's sinks. The builder's H-tree over
+# a strip 15 um high and 520 um long spread its flops over 225 ps, so the
+# strips get this one instead: the sinks are split into halves of equal
+# count across the longer side of their box, down to leaves of at most
+# leaf_size sinks, and each node's buffer stands at the centre of its
+# sinks. All leaves are then at the same depth, with nearly equal wire.
+# Where the sinks lie in scattered groups, a leaf may also be split until
+# it spans at most leaf_span um, at the cost of unequal depth.
+proc build_balanced_tree {net_name leaf_size leaf_master node_master {leaf_span 0}} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    lappend sinks [list $iterm $x $y]
+  }
+  foreach entry $sinks { [lindex $entry 0] disconnect }
+  set span [expr {round($leaf_span * [$block getDbUnitsPerMicron])}]
+  set top [tree_node $block $net_name $sinks $leaf_size $leaf_master $node_master $span]
+  $top connect $net
+  return [llength $sinks]
+}
+
+proc tree_node {block name sinks leaf_size leaf_master node_master span} {
+  set x_values [lmap entry $sinks {lindex $entry 1}]
+  set y_values [lmap entry $sinks {lindex $entry 2}]
+  set x [expr {round(([tcl::mathop::+ {*}$x_values]) / double([llength $sinks]))}]
+  set y [expr {round(([tcl::mathop::+ {*}$y_values]) / double([llength $sinks]))}]
+  set width [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values]}]
+  set height [expr {[tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
+  set leaf [expr {[llength $sinks] <= $leaf_size && ($span == 0 || $width + $height <= $span || [llength $sinks] == 1)}]
+  set master [[ord::get_db] findMaster [expr {$leaf ? $leaf_master : $node_master}]]
+  set buffer [odb::dbInst_create $block $master ${name}_tree]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_tree_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  if {$leaf} {
+    foreach entry $sinks { [lindex $entry 0] connect $net }
+  } else {
+    set wide [expr {$width >= $height}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] suffix {0 1} {
+      [tree_node $block ${name}_$suffix $part $leaf_size $leaf_master $node_master $span] connect $net
+    }
+  }
+  return [$buffer findITerm A]
+}

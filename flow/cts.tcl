@@ -1,0 +1,75 @@
+# Clock tree and timing repair on propagated clocks
+source flow/load.tcl
+source flow/checks.tcl
+source flow/blocks.tcl
+source flow/scan.tcl
+
+read_db $build/3_place.odb
+read_constraints
+source $platform/setRC.tcl
+if {$signal_wire_layer ne ""} {
+  set_wire_rc -signal -layer $signal_wire_layer
+}
+# The kit's estimate for clock wires is close to M4's resistance. The
+# tree is routed on M5 and above, which has about a third of that.
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# tree
+if {$clock_branches} {
+  source flow/clock_branches.tcl
+  foreach net [split_clock_branches $clock_root_buffer] {
+    foreach {pattern shape} $clock_branch_trees {
+      if {[string match $pattern $net]} break
+    }
+    puts "$net: [build_balanced_tree $net {*}$shape] sinks"
+  }
+} else {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
+}
+repair_clock_nets
+move_cells_off_blocks
+detailed_placement
+
+# Tile chains again, along the tree's leaves
+if {!$scan_tile_chains} {
+  set lengths [stitch_scan_chains $scan_chains clock 10.0 $scan_never_last]
+  puts "Scan chains: $lengths, [remove_unloaded_buffers] buffers removed"
+}
+
+# Constraints again with the tree built, so that the port budgets count
+# from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+if {$clock_branches} {
+  balance_clock_branches $clock_delay_buffer [tile_insertion build/ppr_tile/ppr_tile_SS.lib]
+  move_cells_off_blocks
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_clock_skew > $build/4_cts.skew.txt
+report_clock_latency > $build/4_cts.latency.txt
+
+# setup, then hold at every loaded corner
+set crossings [release_crossings]
+repair_timing -setup -setup_margin 0
+unset_dont_use $hold_cells
+repair_hold $hold_margin $hold_buffer_percent
+set_dont_use $hold_cells
+hold_crossings $crossings
+move_cells_off_blocks
+detailed_placement
+optimize_mirroring
+
+# legality, supplies and constraints
+estimate_parasitics -placement
+check_stage
+
+# report
+source flow/report.tcl
+report_stage 4_cts
+write_checkpoint 4_cts

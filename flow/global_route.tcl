@@ -1,0 +1,42 @@
+# Global routing and repair on its parasitics
+source flow/load.tcl
+source flow/checks.tcl
+source flow/blocks.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+source $platform/setRC.tcl
+if {$signal_wire_layer ne ""} {
+  set_wire_rc -signal -layer $signal_wire_layer
+}
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+
+# global route
+global_route -guide_file $build/5_route.guide -congestion_iterations $congestion_iterations {*}$global_route_options \
+  -congestion_report_file $build/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+source flow/report.tcl
+report_stage 5_1_global_route
+
+# Repair on global-route parasitics. The router's incremental mode
+# reroutes only the nets that repair touched.
+global_route -start_incremental
+repair_design
+set crossings [release_crossings]
+repair_timing -setup -setup_margin 0
+unset_dont_use $hold_cells
+repair_hold $hold_margin $hold_buffer_percent
+set_dont_use $hold_cells
+hold_crossings $crossings
+move_cells_off_blocks
+detailed_placement
+global_route -end_incremental -guide_file $build/5_route.guide \
+  -congestion_report_file $build/5_2_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_2_global_route_repaired
+write_checkpoint 5_1_global_route
+
