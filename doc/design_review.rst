@@ -107,8 +107,8 @@ First round
      - Each bump feeds its net's M9 straps under a 20 um pad, straps
        interleaved finely enough for two per pad; the drop is shared
        0.6% tile and 1.8% top.
-     - ``signoff`` ir at both levels; the per-instance drop script (not
-       yet built)
+     - ``signoff`` ir at both levels; the per-instance drop script
+       (``make ir-instances``)
    * - R12
      - Two unmirrored tiles put both ports' ingress pins at the same x,
        so all 521 wires of a column jog sideways in the south strip.
@@ -135,7 +135,8 @@ First round
      - minor
      - Clock pin at the middle of the south edge; 270 ps top and 290 ps
        tile; strip flops within 20 ps of the tile port registers.
-     - insertion and skew script; flat timing at FF (not yet built)
+     - insertion and skew script (``make clock-insertion``) and flat
+       timing at FF (``make flat-timing``); runs 005, 007 and 008
    * - R16
      - The unit's own counters could not be addressed, and a 7-bit
        extractor sum wraps past byte 127.

@@ -225,6 +225,23 @@ to the tile port registers that they talk to within 20 ps, since each of
 the 4,944 boundary bits (8 x 521 ingress and 8 x 97 descriptor bits) would
 otherwise need hold repair.
 
+The tile's tree is the stock builder's, with SLVT buffers and its wires
+estimated on M5. It clocks every flop between 256 and 298 ps at SS and
+between 163 and 201 ps at FF (run 005), which is 8 ps over the tile's
+share. The top's tree is our own (run 008), since the stock builder's
+tree over the thin strips spread the top's flops over 211 ps. A root
+buffer at the pin feeds the tiles' branch and the south strip, and a
+buffer at the die's centre feeds the other strips and the channels. Each
+branch is a balanced binary tree whose leaves all sit at the same depth,
+and the branches are balanced by delay buffers ahead of their roots to
+the tiles' pin latency plus the tiles' own insertion. By estimate at SS
+the tile pins sit at 295 to 298 ps and the top's flops at 570 to 633 ps.
+
+Note that with the port budgets counted from the mean arrival and 5%
+derating on the early and late clock paths, every input needs about a
+tenth of its register's latency in hold margin at FF, which no balance
+removes: about 18 ps at a tile input and 37 ps at a cluster input.
+
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -253,16 +270,46 @@ ceilings of 50,000 per tile and 28,000 for the top.
 
 The tile's side is set at RTL freeze for 52% utilization and never grown.
 The floorplan script adds the area of the scan flops (SDFH is larger
-than DFFHQN) and of the taps to the synthesized area, allows 15% more for
-buffering and timing repair, and sizes the square for 52% of that, which
-gave 124.7 um at first (49.8% placed); with an allowance of 11%, the
-measured growth, it gives 122.5 um and 51.4% (run 004). The cluster outline then follows from the side S:
+than DFFHQN) and of the taps to the synthesized area, allows for the
+growth that buffering, timing repair and the clock tree bring, and sizes
+the square for 52% of that. With an allowance of 11%, the growth that
+placement showed, it gives 122.5 um and 51.4% placed (run 004). The clock
+tree and hold repair then grew the tile further, to 7,885 um2 of cells
+and taps and 54.5% (run 009). The cluster outline follows from the side
+S:
 
 * width: 30 um west strip + 4 S + 3 x 12 um channels + 5 um margin;
 * height: 15 um south strip + 2 S + 12 um channel + 10 um north strip.
 
-At the planned S of 120 um this was 551 x 277 um. At S = 124.7 um it is
-569.7 x 286.5 um. The side is not frozen yet.
+At the planned S of 120 um this was 551 x 277 um. At S = 122.5 um, the
+side of the database signed off in run 009, it is 561.0 x 282.2 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 504162e. The runs since then (005 to 009)
+called for no RTL change: scan chains are stitched by the flow, and the
+misses that are left are in the clock tree, the routing and the hold
+repair, not in the logic. A later RTL change needs a reason from a
+report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - tile cell area after the tree and repair, taps included
+     - 7,885 um2 (run 009)
+   * - tile side for 52% of it (0.144 um step, 1.08 um core margin)
+     - 125.376 um (core 123.174 x 123.12 um, 52.0%)
+   * - cluster outline that follows
+     - 572.508 x 287.82 um
+
+We propose these for the locked limits. The database of run 009 still
+has the 122.5 um side (54.5%), and the next pass rebuilds both levels at
+125.376 um. Note that the cluster's global route of run 009 overflowed
+over the tiles, where only M7 is free (runs/009), so the outline joins
+the limits only once a cluster at this size has routed.
 
 The upper tile's ingress crosses the east half of the lower tile on M7:
 521 wires over about 60 um. M7 has a 64 nm pitch, so that is 937 tracks,
@@ -340,6 +387,23 @@ and 4 to 7 of tile t, plus an even share of the top's own flops. No chain
 ends on the first stage of the reset synchronizer. The clock gates take
 ``scan_en`` on their test enable, so every flop shifts in mode shift.
 After a shift the functional state is undefined until a reset.
+
+The chains are stitched by the flow, not in the RTL, which ties the scan
+outputs low. In the tile they are stitched by location after placement,
+and again after the clock tree in the order of the tree's leaf nets (a
+serpentine over the leaves, each leaf's flops in nearest-neighbour
+order). A shift then crosses between leaves only at their ends, which
+cut the hold-critical scan paths at FF from 2,165 to 719 (run 005).
+
+In the cluster, chain 2t + h runs from ``scan_in[2t+h]`` through an even
+share of the top's flops east of the west strip (dealt out by x, so that
+it lies under and over tile t's column), then into tile t at
+``scan_in[4h]`` and through the tile's chains 4h to 4h + 3 in order, and
+ends on an even share of the west strip's flops next to its
+``scan_out`` pin. Ending at the tile instead left up to 450 um of wire
+after a register deep in the tile's tree, which missed the scan output's
+budget by 104 ps in mode func (run 006). Each chain holds 443 or 444 of
+the top's flops and 4,846 or 4,847 of its tile's.
 
 Verification
 ------------

@@ -6,3 +6,11 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 002,504162e,ppr_tile,placement,24,0.9,0.0,,,,43919,7373,0.492,side 124.7 um; ideal clock; not routed
 003,504162e,ppr_cluster,placement,24,-6.8,-6.8,,,,26187,,0.800,outline 569.7 x 286.5 um; only a scan path fails
 004,this landing,ppr_tile,placement,24,-2.9,-6.3,,,,44391,7431,0.514,side 122.5 um (growth allowance 1.11); ideal clock; not routed
+005,5c31dfb,ppr_tile,clock tree,24,-0.9,-0.9,3.3,,,49778,8175,0.566,location-ordered chains; 4224 hold buffers; hold figure includes the 5 ps margin
+005,5c31dfb,ppr_tile,global route,24,,,,0,,50734,,0.573,766 mm; detailed route stopped after its first round (40388 markers)
+006,5c31dfb,ppr_cluster,placement,24,2.5,0.0,,,,24063,124427,0.795,chains through the tiles; top flops east of the west strip before the tile and west strip flops after it
+007,5c31dfb,ppr_cluster,clock tree,24,-32.4,-166.5,-90.5,,,31755,125255,0.800,stock builder; flops 497 to 708 ps at SS; hold repair stopped at its 20% buffer share
+008,5c31dfb,ppr_cluster,clock tree,24,-14.3,-22.6,-58.8,,,32365,125414,0.802,own branch trees; tile pins 295 to 298 ps; hold repair stopped at its 20% buffer share
+009,5c31dfb,ppr_tile,clock tree,24,-0.2,-0.2,3.9,,,46681,7859,0.544,chains restitched along the tree; 1148 hold buffers
+009,5c31dfb,ppr_tile,global route,24,-385.3,-22955.4,-49.1,0,,46894,7885,0.545,756.5 mm; slack after the incremental reroute of repaired nets
+009,5c31dfb,ppr_cluster,global route,24,-3726.2,-2623533.4,-1344.8,136682,,32365,125414,0.802,overflow over the tiles (M7 only); not detail-routed

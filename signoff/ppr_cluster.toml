@@ -32,11 +32,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; the RTL ties scan_out low"
 
-[[allow]]
-what = "constant_output"
-names = ["desc*_data[48]", "desc*_data[49]", "desc*_data[50]", "desc*_data[51]", "desc*_data[52]", "desc*_data[53]", "desc*_data[54]", "desc*_data[55]", "desc*_data[56]", "desc*_data[57]", "desc*_data[58]", "desc*_data[59]", "desc*_data[60]", "desc*_data[61]", "desc*_data[62]", "desc*_data[63]", "desc*_data[64]", "desc*_data[65]", "desc*_data[66]", "desc*_data[67]", "desc*_data[68]", "desc*_data[69]", "desc*_data[70]", "desc*_data[71]", "desc*_data[72]", "desc*_data[73]", "desc*_data[74]", "desc*_data[75]", "desc*_data[76]", "desc*_data[77]", "desc*_data[78]", "desc*_data[79]", "desc*_data[80]", "desc*_data[81]", "desc*_data[82]", "desc*_data[83]", "desc*_data[84]", "desc*_data[85]", "desc*_data[86]", "desc*_data[87]", "desc*_data[88]", "desc*_data[89]", "desc*_data[90]", "desc*_data[91]", "desc*_data[92]", "desc*_data[93]", "desc*_data[94]", "desc*_data[95]"]
-reason = "reserved descriptor bits, zero by the interface specification"
-
 # Peak power: the sustained workload, over its traffic window.
 [power]
 workload = "+test=workload"
