@@ -52,3 +52,60 @@ routing, extraction-based timing, DRC and LVS checks at the top judge an
 unrouted layout. The cause to work on next is the access to the tiles'
 pins: the tile's abstract is written with ``-bloat_occupied_layers``,
 which blocks M1 to M6 right up to the pins.
+
+Routed tile
+-----------
+
+The capped detailed route ended with 777 markers::
+
+    [INFO DRT-0199]   Number of violations = 777.
+
+The final database was taken from the routed stage without the ECO
+stage (``FINISH_SOURCE=5_route``), streamed to GDS, and its views written
+at SS, TT and FF, each in a session of its own.
+
+Sign-off
+--------
+
+``signoff run signoff/ppr_tile.toml``::
+
+    FAIL  mutants      1 of 2 items passed   80 % (at least 85), 24 of 30 caught
+    FAIL  structure    6 of 7 items passed   5 constant outputs not listed
+    FAIL  electrical   1 of 13 items passed  357 pins over slew at SS, worst 1.234 ns
+    FAIL  slack        21 of 30 items passed setup/func/SS -0.38166 ns, 865 endpoints
+    FAIL  lvs          6 of 7 items passed   67 shorts
+    FAIL  drc          3 of 8 items passed   5 rules beyond a stock block's
+    FAIL  clocks       8 of 10 items passed  slew/func/TT 80.779 ps (at most 60)
+    FAIL  routing      4 of 29 items passed
+    PASS  power        22.594 mW     PASS  ir   0.537 % (limit 0.6)
+    SIGNOFF FAIL ppr_tile (not signed off): 19 passed
+
+Clock latency 258 ps (mean at SS), skew 79.7 ps, port skew 23.8 ps.
+
+``signoff run signoff/ppr_cluster.toml`` on the unrouted top: function
+(design, bench, coverage, mutants, gatesim), size, structure, placement
+and grid pass; the extraction-based checks cannot run (no routed net),
+routing has 37,699 open nets, LVS finds the mirrored tiles off their
+places in the GDS, and macros finds the tile's abstract changed since
+the top was placed. Every failing item is in signoff/pending.
+
+Own checks, on the tile netlist of the global-route stage (the routed database adds only fill) and the cluster's final netlist::
+
+    SCAN SHIFT PASS: ppr_tile, 8 chains, 9693 flops, 1340 cycles
+    SCAN SHIFT PASS: ppr_cluster, 16 chains, 84635 flops, 5419 cycles
+    RESET XSIM PASS: ppr_tile_gates, 2 control outputs known after reset
+    RESET XSIM PASS: ppr_cluster_gates, 11 control outputs known after reset
+    SLVT share: 12158 of 407509 cells, 2.98% against 25%: PASS
+
+Flat timing, the insertion and skew script and the per-instance IR
+script were not run on final data, since they read the top's extracted
+parasitics and drop.
+
+Next
+----
+
+In order: route the top (pin access to the tile abstract, M7 crossings),
+run the ECO stage on the tile, rebuild both levels at the proposed side
+of 125.376 um, start each cluster chain at its tile so that the RTL can
+state the tiles' scan inputs, tie the reserved descriptor bits in the
+top, and fix the stream-out of mirrored tiles.

@@ -14,3 +14,5 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 009,5c31dfb,ppr_tile,clock tree,24,-0.2,-0.2,3.9,,,46681,7859,0.544,chains restitched along the tree; 1148 hold buffers
 009,5c31dfb,ppr_tile,global route,24,-385.3,-22955.4,-49.1,0,,46894,7885,0.545,756.5 mm; slack after the incremental reroute of repaired nets
 009,5c31dfb,ppr_cluster,global route,24,-3726.2,-2623533.4,-1344.8,136682,,32365,125414,0.802,overflow over the tiles (M7 only); not detail-routed
+009,5c31dfb,ppr_tile,detailed route (sign-off),24,-381.7,-33560,-33.5,0,777,46894,7833,0.545,signoff FAIL: 19 checks pass; routed database without the ECO stage; IR 0.537%; 22.6 mW
+009,5c31dfb,ppr_cluster,clock tree (sign-off),24,,,,136682,,32365,125414,0.802,signoff FAIL: not detail-routed; function and logic checks pass
