@@ -82,11 +82,11 @@ Sign-off
 
 Clock latency 258 ps (mean at SS), skew 79.7 ps, port skew 23.8 ps.
 
-``signoff run signoff/ppr_cluster.toml`` on the unrouted top: function
+``signoff run signoff/ppr_cluster.toml`` on the unrouted top (SIGNOFF FAIL, 11 passed; equiv, rtl and crossings open): function
 (design, bench, coverage, mutants, gatesim), size, structure, placement
 and grid pass; the extraction-based checks cannot run (no routed net),
 routing has 37,699 open nets, LVS finds the mirrored tiles off their
-places in the GDS, and macros finds the tile's abstract changed since
+places in the GDS (and DRC then finds the GDS overlapping itself), and macros finds the tile's abstract changed since
 the top was placed. Every failing item is in signoff/pending.
 
 Own checks, on the tile netlist of the global-route stage (the routed database adds only fill) and the cluster's final netlist::
