@@ -225,8 +225,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 export SIGNOFF_OUT
 STA := sta -no_init -no_splash -threads 4 -exit
 
-.PHONY: analysis analysis-views flat-timing clock-insertion slvt-share ir-instances \
-  test-analysis test-flat-timing test-clock-insertion test-slvt-share test-ir-instances
+.PHONY: analysis analysis-views flat-timing clock-insertion slvt-share ir-instances ir-table \
+  test-analysis test-flat-timing test-clock-insertion test-slvt-share test-ir-instances test-ir-table
 
 analysis: flat-timing clock-insertion slvt-share ir-instances
 
@@ -266,6 +266,23 @@ slvt-share:
 ir-instances:
 	$(OPENROAD) scripts/ir_instances.tcl
 
+# Per-instance table and drop map for doc/, from a fresh report of the
+# check and sign-off's cluster run, named by RUN (make ir-table RUN=NNN).
+# The table is written when an instance is over the limit too, and the
+# target then fails as the check does.
+IR_CLUSTER := $(SIGNOFF_OUT)/ppr_cluster
+IR_REPORT := $(ANALYSIS)/ir_instances.rpt
+IR_DOC := doc/ir_instances.rst
+IR_IMAGE := doc/images/ppr_cluster_ir.png
+ir-table:
+	@test -n "$(RUN)" || { echo "FAIL: no RUN given, as in make ir-table RUN=NNN"; exit 1; }
+	@rm -f $(IR_REPORT)
+	CLUSTER_IR=$(IR_CLUSTER)/ir REPORT=$(IR_REPORT) $(OPENROAD) scripts/ir_instances.tcl; status=$$?; \
+	REPORT=$(IR_REPORT) OUT=$(IR_DOC) RUN=$(RUN) tclsh scripts/ir_table.tcl || exit 1; \
+	$(PYTHON_EXE) scripts/ir_picture.py $(RUN) $(IR_CLUSTER)/ir $(IR_CLUSTER)/layout/final.def \
+	  $(BUILD)/ppr_tile/ppr_tile.lef $(IR_IMAGE) || exit 1; \
+	exit $$status
+
 # Each check on its bad inputs in tests/cases: it must fail, and for the
 # reason given. The IR check must also pass its good case.
 # expect_failure NAME REASON COMMAND
@@ -276,7 +293,7 @@ define expect_failure
 	else echo "$(1): failed for another reason"; grep "^FAIL" $(ANALYSIS)/tests/$(1).log; exit 1; fi
 endef
 
-test-analysis: test-flat-timing test-clock-insertion test-slvt-share test-ir-instances
+test-analysis: test-flat-timing test-clock-insertion test-slvt-share test-ir-instances test-ir-table
 
 test-flat-timing:
 	$(call expect_failure,flat_timing_missing,tests/absent.v is missing,\
@@ -311,6 +328,12 @@ test-ir-instances:
 	  $(IR_CASE) CLUSTER_IR=tests/cases/ir_cluster_unparsed REPORT=$(ANALYSIS)/tests/ir_unparsed.rpt $(OPENROAD) scripts/ir_instances.tcl)
 	$(call expect_failure,ir_idle,no current in u_tile0,\
 	  $(IR_CASE) CLUSTER_IR=tests/cases/ir_cluster_idle REPORT=$(ANALYSIS)/tests/ir_idle.rpt $(OPENROAD) scripts/ir_instances.tcl)
+
+# The table of the good case above, and a report that lacks an instance.
+test-ir-table: test-ir-instances
+	REPORT=$(ANALYSIS)/tests/ir_good.rpt OUT=$(ANALYSIS)/tests/ir_good.rst RUN=test tclsh scripts/ir_table.tcl
+	$(call expect_failure,ir_table_seven,7 instances in the table,\
+	  REPORT=tests/cases/ir_table_seven.rpt OUT=$(ANALYSIS)/tests/ir_table_seven.rst RUN=test tclsh scripts/ir_table.tcl)
 
 # Gate-level checks: a scan shift through every chain, and a four-state
 # reset from an unknown state. They read the final netlists, or the ones

@@ -537,8 +537,21 @@ foreach tile $tiles {
       lappend failures [format "%s %s %.2f%%, limit %.1f%%" $tile $net $pct $limit_pct]
     }
     dict set shares $tile $net [list [expr {$top_mv / (10 * $supply)}] [expr {$tile_mv / (10 * $supply)}]]
+
+    set nearest ""
+    foreach source [dict get $cluster_settings $net sources] {
+      lassign [lindex $source 1] source_x0 source_y0 source_x1 source_y1
+      set distance [expr {hypot(($source_x0 + $source_x1) / 2.0 / $dbu - $x, ($source_y0 + $source_y1) / 2.0 / $dbu - $y)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    dict set feed_distance $tile $net $nearest
   }
 }
+set place_lines [lmap tile $tiles {
+  lassign [dict get $tile_boxes $tile] x0 y0
+  format "place %-8s %9.3f %9.3f %-4s feed_VDD %7.2f feed_VSS %7.2f" $tile [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+    [[$block findInst $tile] getOrient] [dict get $feed_distance $tile VDD] [dict get $feed_distance $tile VSS]
+}]
 
 file mkdir [file dirname $report]
 set file [open $report w]
@@ -564,6 +577,12 @@ foreach channel $out {
   puts $channel ""
   puts $channel "instance net  macro_mw   top_mv at                      vias  tile_mv  ratio   total_mv    pct"
   foreach line $lines {
+    puts $channel $line
+  }
+  puts $channel ""
+  puts $channel "Placement: lower-left corner in um and orientation, and the distance in um"
+  puts $channel "from each net's worst node above to its nearest feed point."
+  foreach line $place_lines {
     puts $channel $line
   }
   puts $channel ""
