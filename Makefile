@@ -405,3 +405,22 @@ clean:
 .PHONY: test
 test:
 	scripts/run_bench.sh
+
+# Hand-off views of both levels from their final databases, which this
+# target reads and never builds. The cluster's sign-off record must list
+# the tile views and the cluster layout that are handed off;
+# HANDOFF_RECORD= leaves that comparison out, and the manifests say so.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_SOURCE ?= $(BUILD)
+HANDOFF_RECORD ?= $(SIGNOFF_OUT)/ppr_cluster/report.json
+
+.PHONY: handoff test-handoff
+
+handoff:
+	HANDOFF=$(HANDOFF) HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_RECORD=$(HANDOFF_RECORD) tclsh scripts/handoff.tcl
+
+test-handoff:
+	$(call expect_failure,handoff_no_database,FAIL: tests/cases/handoff_no_database/ppr_cluster/final.odb is missing,\
+	  HANDOFF=$(ANALYSIS)/tests/handoff HANDOFF_SOURCE=tests/cases/handoff_no_database HANDOFF_RECORD= tclsh scripts/handoff.tcl)
+	$(call expect_failure,handoff_record,FAIL: $(BUILD)/ppr_tile/ppr_tile.lef is not the file,\
+	  HANDOFF=$(ANALYSIS)/tests/handoff HANDOFF_SOURCE=$(BUILD) HANDOFF_RECORD=tests/cases/handoff_record.json tclsh scripts/handoff.tcl)

@@ -1,0 +1,1 @@
+../../../../build/ppr_cluster/final.v
