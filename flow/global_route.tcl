@@ -10,53 +10,56 @@ set_wire_estimates
 set_dont_use $dont_use
 set_global_routing_layers
 
+# The top's clock branches again, on a first route's estimates. The
+# repair below needs a route made after the last edit outside it: after
+# a second incremental session, or a buffer inserted on global-route
+# parasitics, it stopped with EST-0104 (runs 012 and 013). So the
+# branches are measured on a route without congestion passes, their
+# delay buffers added, and the route made again from the start.
+if {$clock_branches} {
+  source flow/clock_branches.tcl
+  global_route -congestion_iterations 0 -allow_congestion
+  estimate_parasitics -global_routing
+  rebalance_clock_branches $clock_delay_buffer [tile_insertion $tile_views/ppr_tile_SS.lib]
+  detailed_placement
+}
+
 # global route
 global_route -guide_file $build/5_route.guide -congestion_iterations $congestion_iterations {*}$global_route_options \
   -congestion_report_file $build/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 source flow/report.tcl
-report_stage 5_1_global_route
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_1_global_route.electrical.txt
-write_checkpoint 5_1_0_global_route
-
-# The top's clock branches again, on routed estimates
 if {$clock_branches} {
-  source flow/clock_branches.tcl
-  global_route -start_incremental
-  rebalance_clock_branches $clock_delay_buffer [tile_insertion $tile_views/ppr_tile_SS.lib]
-  detailed_placement
-  global_route -end_incremental -guide_file $build/5_route.guide \
-    -congestion_report_file $build/5_1_congestion_rebalanced.rpt
-  estimate_parasitics -global_routing
   find_clock_branch_sinks
   dict for {branch sinks} $::clock_branch_sinks {
     puts [format "Clock branch %s: %.1f ps after rebalancing" $branch [branch_latency $branch]]
   }
-  report_stage 5_1_global_route_rebalanced
 }
+report_stage 5_1_global_route
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_1_global_route.electrical.txt
+write_checkpoint 5_1_0_global_route
 
+# Repair on global-route parasitics, in the router's incremental mode,
+# which reroutes only the nets that repair touched. A rerouted net can
+# come out longer than its estimate (run 010: -192 ps after a repair that
+# closed). Outside that mode the repair stops on the parasitics that it
+# can't update (EST-0104).
 if {!$global_route_repair} {
   write_checkpoint 5_1_global_route
   exit
 }
-
-# Repair on global-route parasitics. The router's incremental mode
-# reroutes only the nets that repair touched. A rerouted net can come out
-# longer than its estimate (run 010: -192 ps after a repair that closed).
-# At the top it ran for over 30 minutes without a result in run 011,
-# where the placement had repaired on M7's wire estimate. Outside that
-# mode the repair stops on the parasitics that it can't update
-# (EST-0104, run 012).
 global_route -start_incremental
-set crossings [release_crossings]
-repair_design
-repair_timing -setup -setup_margin 0
-unset_dont_use $hold_cells
-repair_hold $hold_margin $hold_buffer_percent
-set_dont_use $hold_cells
-hold_crossings $crossings
-pad_clock_cells $clock_cell_padding
-move_cells_off_blocks
+if {$global_route_repair} {
+  set crossings [release_crossings]
+  repair_design
+  repair_timing -setup -setup_margin 0
+  unset_dont_use $hold_cells
+  repair_hold $hold_margin $hold_buffer_percent
+  set_dont_use $hold_cells
+  hold_crossings $crossings
+  pad_clock_cells $clock_cell_padding
+  move_cells_off_blocks
+}
 detailed_placement
 global_route -end_incremental -guide_file $build/5_route.guide \
   -congestion_report_file $build/5_2_congestion.rpt
