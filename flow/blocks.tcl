@@ -21,17 +21,61 @@ proc move_cells_off_blocks {{margin 0.5}} {
     foreach box $boxes {
       if {$x + $width <= [$box xMin] || $x >= [$box xMax] || $y + $height <= [$box yMin] || $y >= [$box yMax]} continue
       set choices [list \
-        [list [expr {$x + $width - [$box xMin]}] [expr {[$box xMin] - $width - $gap}] $y] \
-        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
-        [list [expr {$y + $height - [$box yMin]}] $x [expr {[$box yMin] - $height - $gap}]] \
-        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
-      lassign [lindex [lsort -integer -index 0 $choices] 0] distance x y
+        [list [expr {[$box xMin] - $width - $gap}] $y] \
+        [list [expr {[$box xMax] + $gap}] $y] \
+        [list $x [expr {[$box yMin] - $height - $gap}]] \
+        [list $x [expr {[$box yMax] + $gap}]]]
+      lassign [lindex [lsort -integer -index 0 [side_costs $inst $choices $x $y $boxes]] 0] cost x y
       $inst setLocation $x $y
       incr moved
       break
     }
   }
   return $moved
+}
+# Cost of each place beside a block: the wire to the other pins of the
+# cell's nets, then the distance moved. The nearest edge alone put repair
+# buffers in the channel on the far side of a tile from their loads, and
+# their wires then crossed the tile where no layer runs sideways (run 012,
+# the request fan-out between the side channels). Pins of cells that sit
+# over a block themselves are left out, since those cells move too: with
+# them, a chain of wire buffers along a tile's edge walked off round the
+# tile (run 014, 280 ps on a scan input).
+proc over_blocks {inst boxes} {
+  set box [$inst getBBox]
+  foreach block_box $boxes {
+    if {[$box xMax] > [$block_box xMin] && [$box xMin] < [$block_box xMax] &&
+        [$box yMax] > [$block_box yMin] && [$box yMin] < [$block_box yMax]} { return 1 }
+  }
+  return 0
+}
+proc side_costs {inst choices x y boxes} {
+  set others {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} continue
+      if {![[$other_inst getMaster] isBlock] && [over_blocks $other_inst $boxes]} continue
+      set box [$other getBBox]
+      lappend others [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  foreach bterm [concat {*}[lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? {} : [[$iterm getNet] getBTerms]}}]] {
+    set box [$bterm getBBox]
+    lappend others [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set costs {}
+  foreach choice $choices {
+    lassign $choice cx cy
+    set wire 0
+    foreach {px py} $others {
+      incr wire [expr {abs($px - $cx) + abs($py - $cy)}]
+    }
+    lappend costs [list [expr {$wire + abs($cx - $x) + abs($cy - $y)}] $cx $cy]
+  }
+  return $costs
 }
 
 # The M7 crossings over the tiles are kept from repair, but repair_timing
@@ -165,4 +209,28 @@ proc port_registers {pattern} {
     }
   }
   return $registers
+}
+
+# Port buffers beside their ports. Until the scan chains are stitched
+# after global placement, a scan input also feeds the scan input of a
+# flop far away, and its port buffer was placed there: repair then laid
+# four wire buffers towards it from the south edge, 280 ps before the
+# tile pin that the input feeds once stitched (runs 012 to 014).
+proc place_port_buffers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+    set pin [expr {[string match input* [$inst getName]] ? "A" : "Y"}]
+    set bterms [[[$inst findITerm $pin] getNet] getBTerms]
+    if {[llength $bterms] != 1} continue
+    set box [[lindex $bterms 0] getBBox]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  return $moved
 }

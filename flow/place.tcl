@@ -70,6 +70,9 @@ if {$scan_tile_chains} {
   set lengths [stitch_scan_chains $scan_chains location 10.0 $scan_never_last]
 }
 puts "Scan chains: $lengths"
+if {$port_buffers_at_ports} {
+  puts "Port buffers placed beside their ports: [place_port_buffers]"
+}
 
 # repair and legalize
 estimate_parasitics -placement
