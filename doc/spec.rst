@@ -34,7 +34,7 @@ Levels and names
    * - cluster
      - ``ppr_cluster``, the top
      - 1
-     - signal M1 to M7, power M7 to M9
+     - signal M2 to M7 (M1 within cells), power M7 to M9
 
 The units of the tile are ``ppr_window``, ``ppr_compare``, ``ppr_select``
 (four ``ppr_select_step``), ``ppr_extract``, ``ppr_rules`` and

@@ -275,7 +275,7 @@ proc receiving_flops {net} {
 # drivers in the lower half, and the reply merge in the upper half,
 # each column's register over its column, each half's at the side
 # channel between its two columns, and the unit's at the west end, so
-# that no hop is longer than about 250 um.
+# that no hop is longer than about 270 um.
 set channel_middle [expr {($lower_top + $upper_bottom) / 2}]
 set shared {}
 set merge {}

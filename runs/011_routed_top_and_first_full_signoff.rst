@@ -234,8 +234,8 @@ The project's scripts ran on both levels' sign-off outputs
     SLVT share: 22534 of 402057 cells, 5.60% against 25%: PASS
     FAIL: build/signoff/ppr_cluster/ir/VDD.voltage.csv: no M6 M7 node inside u_tile0
 
-The clock insertion lines are at SS (at FF: 447.4, 657.9, 247.3 and
-224.3 ps). The per-instance IR script stops because sign-off's drop map
+The clock insertion lines are at SS (at TT: 447.4, 657.9, 247.3 and
+224.3 ps; at FF: 417.2, 598.8, 247.9 and 229.7 ps). The per-instance IR script stops because sign-off's drop map
 now lists each instance's supply pin, with one entry per tile, rather
 than the grid's nodes on M6 and M7; read by hand, the tiles' pins sit at
 most 0.40% below VDD (u_tile6) and 0.29% above VSS, but with no tile
