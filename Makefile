@@ -163,7 +163,16 @@ $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.md5
 	$$(built)
 	@cat $$(@D)/6_eco.rpt
 
-$(BUILD)/$(1)/final.md5: $(BUILD)/$(1)/6_eco.odb flow/gds.py $(2) FORCE
+# Patch on the routed database: clock pins over the slew limit and the
+# hold misses left, with only the nets that it touches routed again
+$(BUILD)/$(1)/6_1_patch.md5: $(BUILD)/$(1)/6_eco.odb $(2) FORCE
+	$$(call inputs,$(1),flow/eco_patch.tcl constraints/$(1).sdc,$(BUILD)/$(1)/6_1_patch.odb)
+$(BUILD)/$(1)/6_1_patch.odb: $(BUILD)/$(1)/6_1_patch.md5
+	CORNERS="TT FF" $$(call openroad,$(1),flow/eco_patch.tcl,$$(@D)/6_1_patch.log)
+	$$(built)
+	@cat $$(@D)/6_1_patch.rpt
+
+$(BUILD)/$(1)/final.md5: $(BUILD)/$(1)/6_1_patch.odb flow/gds.py $(2) FORCE
 	$$(call inputs,$(1),flow/finish.tcl constraints/$(1).sdc,$(BUILD)/$(1)/final.gds)
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.md5
 	$$(call openroad,$(1),flow/finish.tcl,$$(@D)/final.log)

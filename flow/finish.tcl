@@ -4,7 +4,7 @@ source flow/checks.tcl
 
 # The ECO stage's database, or an earlier one (FINISH_SOURCE) for a first
 # look at sign-off while the later stages run
-set source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "6_eco"}]
+set source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "6_1_patch"}]
 read_db $build/$source.odb
 set ::clock_tree_built 1
 read_constraints

@@ -91,3 +91,12 @@ foreach flavor {L R SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavor
   }
 }
+# Patch after the ECO: clock pin slew at TT, and hold misses at FF only,
+# since a margin there put delay cells on ingress inputs whose setup at SS
+# the patch session (TT and FF) does not see.
+set clock_patch_slew 55
+set clock_patch_buffer BUFx8_ASAP7_75t_SL
+set hold_patch_margin 0
+set hold_patch_limit 40
+# port buffers moved beside their ports once the scan chains are stitched
+set port_buffers_at_ports 0

@@ -1,0 +1,232 @@
+# Patch on the routed database for the last misses of the timing ECO:
+# clock pins over the slew limit and hold misses. Only the new cells
+# move, and only the nets that they touch are routed again.
+source flow/load.tcl
+source flow/checks.tcl
+source flow/blocks.tcl
+
+read_db $build/6_eco.odb
+set ::clock_tree_built 1
+read_constraints
+set_wire_estimates
+set_dont_use $dont_use
+set_global_routing_layers
+extract_copy $build/6_eco.odb $build/6_1_before.spef
+source flow/report.tcl
+report_stage 6_1_before
+
+# The router records every net that the patch changes from here on
+global_route -start_incremental
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc location {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Clock pins over the slew limit, by leaf. The sign-off limit is at TT,
+# which this session loads (CORNERS = TT FF); a pin over it sits at the
+# far end of a long leaf wire (run 012: four flops 30 um from a BUFx24
+# whose other 15 flops sit beside it). The leaf buffer is copied next to
+# those pins, fed from the same net, and they move to the copy.
+proc slow_clock_pins {limit} {
+  set slow {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict lappend slow [$net getName] [sta::sta_to_db_pin $pin]
+      puts [format "Clock pin %s: %.1f ps" [get_full_name $pin] $slew]
+    }
+  }
+  return $slow
+}
+set new_cells {}
+set touched_nets {}
+set copies 0
+dict for {net_name sinks} [slow_clock_pins $clock_patch_slew] {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    utl::error FLW 70 "clock net $net_name: no buffer drives it"
+  }
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [location $iterm] px py
+    incr x $px
+    incr y $py
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  set input [[$driver findITerm A] getNet]
+  # A smaller buffer than the leaf's: the copy lands among the four to
+  # eight pins that it drives, and a BUFx24 there, in the rule
+  # registers' crowded corner, left 485 router markers (run 013).
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $clock_patch_buffer] clkpatch_$copies]
+  set copy_net [odb::dbNet_create $block clkpatch_${copies}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  lappend new_cells $copy
+  lappend touched_nets $net $copy_net $input
+  incr copies
+  puts "Clock leaf $net_name: [llength $sinks] pins moved to a copy of [$driver getName]"
+}
+puts "Clock leaf copies: $copies"
+
+# Hold misses at FF, each mended by a delay cell ahead of its endpoint,
+# the smallest of the hold cells whose delay covers the miss.
+proc hold_misses {margin} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  if {[llength $misses] > $::hold_patch_limit} {
+    utl::error FLW 72 "[llength $misses] hold misses under $margin ps: a patch of this size belongs in the ECO stage"
+  }
+  return $misses
+}
+proc hold_slack {pin_name} {
+  get_property [find_timing_paths -path_delay min -to [get_pins $pin_name]] slack
+}
+unset_dont_use $hold_cells
+set buffers 0
+foreach miss [hold_misses $hold_patch_margin] {
+  lassign $miss pin_name slack
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set net [$iterm getNet]
+  lassign [location $iterm] x y
+  set name "hold_patch_$buffers"
+  insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [get_pins $pin_name] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+  # insert_buffer may number the names that it is given
+  set new_net [$iterm getNet]
+  set inst ""
+  foreach other [$new_net getITerms] {
+    if {[$other isOutputSignal]} { set inst [$other getInst] }
+  }
+  if {$inst eq "" || $new_net eq $net} {
+    utl::error FLW 73 "no hold cell ahead of $pin_name"
+  }
+  set name [$inst getName]
+  foreach cell [lrange $hold_cells 1 end] {
+    if {[hold_slack $pin_name] >= $hold_patch_margin} break
+    replace_cell $name $cell
+  }
+  lappend new_cells $inst
+  lappend touched_nets $net $new_net
+  puts [format "Hold patch at %s: %.1f ps, %s, %.1f ps after" $pin_name $slack [[$inst getMaster] getName] [hold_slack $pin_name]]
+  incr buffers
+}
+set_dont_use $hold_cells
+puts "Hold patches: $buffers"
+
+if {![llength $new_cells]} {
+  utl::warn FLW 71 "nothing to patch"
+}
+
+# Legalize the new cells alone, the rest locked
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The touched nets lose their wires and are routed again among the rest,
+# and so do the nets of the cells beside each new one: a new cell next to
+# a pin whose wire stays can leave that pin no access point (DRT-1231 on
+# a neighbour's scan enable, run 013).
+proc neighbour_nets {inst reach} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set near [expr {round($reach * $dbu)}]
+  set nets {}
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {[$obox xMax] < [$box xMin] - $near || [$obox xMin] > [$box xMax] + $near} continue
+    if {[$obox yMax] < [$box yMin] - $near || [$obox yMin] > [$box yMax] + $near} continue
+    if {[[$other getMaster] isBlock]} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+  }
+  return $nets
+}
+foreach inst $new_cells {
+  lappend touched_nets {*}[neighbour_nets $inst 1.0]
+}
+proc reroute {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set touched_nets [lsort -unique $touched_nets]
+foreach net $touched_nets { reroute $net }
+puts "Patch: [llength $new_cells] cells, [llength $touched_nets] nets routed again"
+global_route -end_incremental -guide_file $build/6_1_patch.guide -allow_congestion
+filler_placement $fill_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_thread_count $route_threads
+# A pin left without an access point all the same: its net loses its
+# wires too, and the router starts again, up to five times.
+for {set round 1} {1} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/6_1_patch_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
+  set log [utl::teeStringEnd]
+  puts $log
+  if {!$failed} break
+  if {$round == 5 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+    error $message
+  }
+  set pin_name [string map {\\ ""} $pin_name]
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  puts "Patch: $pin_name has no access point, [[$iterm getNet] getName] routed again"
+  reroute [$iterm getNet]
+}
+# Markers left among the wires that stayed: every net is routed again
+# on its guides, as the ECO stage does.
+set markers [llength [regexp -all -inline {violation type} [read [set file [open $build/6_1_patch_drc.rpt]]]]]
+close $file
+puts "Patch: $markers router markers after routing the touched nets"
+if {$markers > 0} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "Patch: every net routed again ($destroyed)"
+  detailed_route -output_drc $build/6_1_patch_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+set_thread_count 4
+global_connect
+check_stage
+
+write_checkpoint 6_1_patch
+extract_copy $build/6_1_patch.odb $build/6_1_patch.spef
+report_stage 6_1_patch
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_patch_slew} {
+    puts [format "Clock pin still over: %s %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+  }
+}
