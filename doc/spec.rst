@@ -530,8 +530,8 @@ placement the flow stitches the top's own flops in behind the tile's
 an even share of the west strip's flops, so that the chain ends next to
 its ``scan_out`` pin. Ending at the tile instead left up to 450 um of
 wire after a register deep in the tile's tree, which missed the scan
-output's budget by 104 ps in mode func (run 006). Each chain holds 418
-to 420 of the top's flops and 4,846 or 4,847 of its tile's.
+output's budget by 104 ps in mode func (run 006). Each chain holds 410
+or 412 of the top's flops (run 013) and 4,846 or 4,847 of its tile's.
 
 Verification
 ------------

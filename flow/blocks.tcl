@@ -40,7 +40,7 @@ proc move_cells_off_blocks {{margin 0.5}} {
 # the request fan-out between the side channels). Pins of cells that sit
 # over a block themselves are left out, since those cells move too: with
 # them, a chain of wire buffers along a tile's edge walked off round the
-# tile (run 014, 280 ps on a scan input).
+# tile (run 013, 280 ps on a scan input).
 proc over_blocks {inst boxes} {
   set box [$inst getBBox]
   foreach block_box $boxes {
@@ -215,7 +215,7 @@ proc port_registers {pattern} {
 # after global placement, a scan input also feeds the scan input of a
 # flop far away, and its port buffer was placed there: repair then laid
 # four wire buffers towards it from the south edge, 280 ps before the
-# tile pin that the input feeds once stitched (runs 012 to 014).
+# tile pin that the input feeds once stitched (runs 012 and 013).
 proc place_port_buffers {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]

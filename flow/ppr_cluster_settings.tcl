@@ -116,9 +116,9 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # Twelve threads: the top routes alone, and three cores stay for sign-off
 # runs beside it.
 set route_threads 12
-# Four rounds of detailed routing in this first pass, so that the routed
-# top reaches sign-off within a session.
-set route_iterations 4
+# Detailed routing runs to convergence, as at the tile (run 011 stopped
+# after four rounds with 631 markers).
+set route_iterations 30
 # The ECO stage swaps thresholds only and keeps the routing.
 set eco_reroute 0
 set fill_cells {}
@@ -133,6 +133,6 @@ foreach flavor {L R SL} {
 set clock_patch_slew 55
 set clock_patch_buffer BUFx8_ASAP7_75t_SL
 set hold_patch_margin 0
-set hold_patch_limit 40
+set hold_patch_limit 300
 # port buffers moved beside their ports once the scan chains are stitched
 set port_buffers_at_ports 1
