@@ -3,25 +3,23 @@ source flow/load.tcl
 source flow/checks.tcl
 source flow/blocks.tcl
 
-read_db $build/4_cts.odb
+# The top's clock branches are first balanced again on a route's
+# estimates, in a session of their own (flow/clock_rebalance.tcl).
+if {$clock_branches} {
+  exec env LEVEL=$level STAGE_DIR=$build "CORNERS=$corners" openroad -no_init -exit flow/clock_rebalance.tcl \
+    >& $build/5_0_clock_rebalance.log
+  read_db $build/5_0_clock_rebalance.odb
+} else {
+  read_db $build/4_cts.odb
+}
 set ::clock_tree_built 1
 read_constraints
 set_wire_estimates
 set_dont_use $dont_use
 set_global_routing_layers
 
-# The top's clock branches again, on a first route's estimates. The
-# repair below needs a route made after the last edit outside it: after
-# a second incremental session, or a buffer inserted on global-route
-# parasitics, it stopped with EST-0104 (runs 012 and 013). So the
-# branches are measured on a route without congestion passes, their
-# delay buffers added, and the route made again from the start.
 if {$clock_branches} {
   source flow/clock_branches.tcl
-  global_route -congestion_iterations 0 -allow_congestion
-  estimate_parasitics -global_routing
-  rebalance_clock_branches $clock_delay_buffer [tile_insertion $tile_views/ppr_tile_SS.lib]
-  detailed_placement
 }
 
 # global route
