@@ -215,10 +215,13 @@ proc port_registers {pattern} {
 # after global placement, a scan input also feeds the scan input of a
 # flop far away, and its port buffer was placed there: repair then laid
 # four wire buffers towards it from the south edge, 280 ps before the
-# tile pin that the input feeds once stitched (runs 012 and 013).
-proc place_port_buffers {} {
+# tile pin that the input feeds once stitched (runs 012 and 013). Only
+# buffers farther than the reach from their port move: all 4,728 moved
+# to the die's edge left the second global route of run 013 unfinished.
+proc place_port_buffers {reach} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
+  set far [expr {round($reach * [$block getDbUnitsPerMicron])}]
   set moved 0
   foreach inst [$block getInsts] {
     if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
@@ -226,6 +229,8 @@ proc place_port_buffers {} {
     set bterms [[[$inst findITerm $pin] getNet] getBTerms]
     if {[llength $bterms] != 1} continue
     set box [[lindex $bterms 0] getBBox]
+    lassign [$inst getLocation] x y
+    if {abs($x - [$box xMin]) + abs($y - [$box yMin]) <= $far} continue
     set master [$inst getMaster]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]

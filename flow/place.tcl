@@ -71,7 +71,7 @@ if {$scan_tile_chains} {
 }
 puts "Scan chains: $lengths"
 if {$port_buffers_at_ports} {
-  puts "Port buffers placed beside their ports: [place_port_buffers]"
+  puts "Port buffers placed beside their ports: [place_port_buffers $port_buffer_reach]"
 }
 
 # repair and legalize

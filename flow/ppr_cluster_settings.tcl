@@ -136,3 +136,4 @@ set hold_patch_margin 0
 set hold_patch_limit 300
 # port buffers moved beside their ports once the scan chains are stitched
 set port_buffers_at_ports 1
+set port_buffer_reach 50

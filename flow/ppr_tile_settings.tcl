@@ -100,3 +100,4 @@ set hold_patch_margin 0
 set hold_patch_limit 40
 # port buffers moved beside their ports once the scan chains are stitched
 set port_buffers_at_ports 0
+set port_buffer_reach 50
