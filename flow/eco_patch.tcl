@@ -41,6 +41,35 @@ proc slow_clock_pins {limit} {
   }
   return $slow
 }
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc distance {inst iterm} {
+  lassign [location $iterm] px py
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  expr {abs($px - $cx) + abs($py - $cy)}
+}
+proc nearest_sibling_leaf {net iterm driver} {
+  if {![regexp {__leaf_(.*)$} [$net getName] -> clock]} { return "" }
+  set best ""
+  set best_distance [distance $driver $iterm]
+  foreach other [[ord::get_db_block] getNets] {
+    if {$other eq $net || ![string match "clknet_*__leaf_$clock" [$other getName]]} continue
+    set other_driver [driver_of $other]
+    if {$other_driver eq ""} continue
+    set d [distance $other_driver $iterm]
+    if {$d < $best_distance} {
+      set best $other
+      set best_distance $d
+    }
+  }
+  return $best
+}
 set new_cells {}
 set touched_nets {}
 set copies 0
@@ -53,6 +82,24 @@ dict for {net_name sinks} [slow_clock_pins $clock_patch_slew] {
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     utl::error FLW 70 "clock net $net_name: no buffer drives it"
   }
+  # A pin goes to a sibling leaf of the same gated clock whose buffer is
+  # nearer to it than its own: no new cell then goes into the crowded
+  # area, where a BUFx8 copy left 480 router markers that a full reroute
+  # did not clear (run 013).
+  set left {}
+  foreach iterm $sinks {
+    set sibling [nearest_sibling_leaf $net $iterm $driver]
+    if {$sibling eq ""} {
+      lappend left $iterm
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $sibling
+    lappend touched_nets $net $sibling
+    puts "Clock pin [[$iterm getInst] getName]: moved to [$sibling getName]"
+  }
+  set sinks $left
+  if {![llength $sinks]} continue
   set x 0
   set y 0
   foreach iterm $sinks {
@@ -135,8 +182,27 @@ if {![llength $new_cells]} {
   utl::warn FLW 71 "nothing to patch"
 }
 
-# Legalize the new cells alone, the rest locked
-remove_fillers
+# Only the fill beside the new cells goes, and fill comes back after
+# routing: fill placed again everywhere before the router, of other
+# widths and flavours than the wires had been routed round, was where
+# every earlier patch left its markers (run 013).
+set fill_removed 0
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  set near [expr {round(3.0 * $dbu)}]
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    if {![regexp {^(FILLER|DECAP)} [[$other getMaster] getName]]} continue
+    set obox [$other getBBox]
+    if {[$obox xMax] < [$box xMin] - $near || [$obox xMin] > [$box xMax] + $near} continue
+    if {[$obox yMax] < [$box yMin] - $near || [$obox yMin] > [$box yMax] + $near} continue
+    odb::dbInst_destroy $other
+    incr fill_removed
+  }
+}
+puts "Patch: $fill_removed fill cells taken out beside the new cells"
+
+# The new cells alone are legalized, the rest locked
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
@@ -183,7 +249,6 @@ set touched_nets [lsort -unique $touched_nets]
 foreach net $touched_nets { reroute $net }
 puts "Patch: [llength $new_cells] cells, [llength $touched_nets] nets routed again"
 global_route -end_incremental -guide_file $build/6_1_patch.guide -allow_congestion
-filler_placement $fill_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_thread_count $route_threads
 # A pin left without an access point all the same: its net loses its
@@ -202,23 +267,18 @@ for {set round 1} {1} {incr round} {
   puts "Patch: $pin_name has no access point, [[$iterm getNet] getName] routed again"
   reroute [$iterm getNet]
 }
-# Markers left among the wires that stayed: every net is routed again
-# on its guides, as the ECO stage does.
-set markers [llength [regexp -all -inline {violation type} [read [set file [open $build/6_1_patch_drc.rpt]]]]]
+# Markers left: a full reroute on the incremental route's guides did not
+# clear them either (run 013: 480 after 30 rounds), so the stage reports
+# them for sign-off to judge.
+set file [open $build/6_1_patch_drc.rpt]
+set markers [llength [regexp -all -inline {violation type} [read $file]]]
 close $file
 puts "Patch: $markers router markers after routing the touched nets"
 if {$markers > 0} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "Patch: every net routed again ($destroyed)"
-  detailed_route -output_drc $build/6_1_patch_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  utl::warn FLW 74 "$markers router markers left by the patch's route"
 }
 set_thread_count 4
+filler_placement $fill_cells
 global_connect
 check_stage
 

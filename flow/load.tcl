@@ -113,6 +113,6 @@ proc read_routed_spef {spef} {
   }
 }
 proc extract_copy {odb spef} {
-  exec env ODB=$odb SPEF=$spef LEVEL=$::level openroad -no_init -exit flow/extract.tcl >& [file rootname $spef].log
+  exec env ODB=$odb SPEF=$spef LEVEL=$::level openroad -no_init -exit flow/extract.tcl >& [file rootname $spef]_extract.log
   read_routed_spef $spef
 }
