@@ -105,3 +105,21 @@ Signal metal and placement pictures
    * - ppr_cluster_placed.png
      - The placed cluster at the frozen outline, drawn by flow/image.py.
      - 3_place.def of run 010
+
+Drop map
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - picture
+     - what it shows
+     - source
+   * - ppr_cluster_ir.png
+     - The top's static drop on VDD (above) and VSS (below), the worst
+       cell pin in each 2-pixel square, with the tile outlines and the
+       feed points under the bumps, drawn by scripts/ir_picture.py. The
+       tiles drew no current in that run, so the map holds the top's own
+       47.2 mW alone and is not a per-instance result.
+     - build/signoff/ppr_cluster/ir of run 011

@@ -28,42 +28,54 @@ global routing called for, the last the pipelined reply merge of run
 012 (see doc/spec.rst, RTL freeze). Every check that failed stands in
 `signoff/pending` with its figure and cause.
 
-What stands after run 012 (records in runs/; figures from commit
-0bff1ef unless a row says otherwise):
+What stands after run 013 (records in runs/; figures from commit
+0bff1ef for the tile and from this README's commit for the top, unless
+a row says otherwise):
 
 * Tile (run 012, signed off in full): FAIL with 21 checks passing. It
-  now routes clean (six rounds, no router marker, no DRC marker, no
-  short) and meets setup on extracted wires (+3.7 ps at SS). Four
-  checks failed only on pending rows that no longer apply, which are
-  removed. Open: hold -7.6 ps at FF on one scan endpoint, and clock slew
-  82.9 ps at TT on four clock pins (limit 60 ps). Power 23.75 mW.
-* Cluster: rebuilt in run 012 with the reply merge pipelined, a clock
-  tree drawn from the floorplan, a denser top grid and the tiles'
-  power given to sign-off, up to global route (39 overflow, -392.9 ps
-  before repair). Its repair at global route stopped with EST-0104, so
-  it was not routed or signed off in this run. The cluster's sign-off
-  figures in `signoff/pending` and below are still run 011's (setup
-  -489.5 ps, hold -138.7 ps, 3.35% drop without the tiles' current).
-* Function and logic: the testbench passes its 12 runs, now with each
-  tile stage reading its registers at the edge that the interface
-  specification tabulates; on the new RTL sign-off's bench, coverage
-  (99.7% lines) and mutants pass.
+  routes clean (no router marker, no DRC marker, no short) and meets
+  setup on extracted wires (+3.7 ps at SS). Open: hold -7.6 ps at FF on
+  one scan endpoint, and clock slew 82.9 ps at TT on four clock pins
+  (limit 60 ps), the far loads of one leaf of the extractor's gated
+  clock. Run 013's patch stage mends both before routing (a delay cell
+  on the scan path, the four pins moved to nearer leaves), but its
+  routes left 440 to 485 router markers in the tile's crowded corner in
+  every attempt, so the tile's database is still run 012's. Power
+  23.75 mW.
+* Cluster: not routed or signed off since run 011. Run 013 placed it
+  again and reached global route at -197.3 ps before repair (run 012:
+  -392.9 ps), with tile pins at 262 to 281 ps, but 286 overflow; its
+  repair stopped on EST-0104 in every session that had edited the clock
+  tree, and the tree's rebalance now runs in a session of its own. The
+  cluster's sign-off figures in `signoff/pending` and below are still
+  run 011's (setup -489.5 ps, hold -138.7 ps, 3.35% drop without the
+  tiles' current).
+* Function and logic: the testbench passes its 12 runs, with each tile
+  stage reading its registers at the edge that the interface
+  specification tabulates; on the current RTL sign-off's bench,
+  coverage (99.7% lines) and mutants pass.
 * Own checks: scan shift and four-state reset passed on run 011's final
   netlists. Flat timing and clock insertion fail on run 011's databases
-  and have not run on run 012's. The per-instance IR script now solves
-  the top's grid over each tile, and fails on run 011's drop map, in
-  which the tiles drew no current. SLVT share 5.60% passed (run 011).
+  and have not run since. The per-instance IR check and its table
+  generator (`make ir-table`) fail on run 011's drop map, in which the
+  tiles drew no current; doc/ir_instances.rst holds no figures yet.
+  SLVT share 5.60% passed (run 011).
+* Hand-off: `make handoff` writes both levels' views (GDS, LEF, Liberty
+  at SS, TT and FF, netlist, SPEF, each mode's SDC) and fails unless the
+  tile's views are those that the cluster's sign-off read, which is not
+  the case until the cluster is signed off on run 012's tile. Release
+  1.0 has not been made: the design is not signed off.
 
 ## Targets and results
 
 Figures are from the run that each row names, on the flow as landed with
-this README; the run-011 figures come from the flow at commit 62a63ac, the run-012 tile figures from commit 0bff1ef.
+this README; the run-011 figures come from the flow at commit 62a63ac, the run-012 tile figures from commit 0bff1ef, and the run-013 figures from this README's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, tile | 833 ps | met: setup +3.7 ps at sign-off on the routed tile | 012 sign-off |
 | hold, tile, at FF | 8 ps uncertainty | -7.6 ps on 1 of 19,492 endpoints (a scan path) | 012 sign-off |
-| core clock, cluster | 833 ps | setup -489.5 ps at SS, hold -138.7 ps at FF, unrepaired top | 011 sign-off |
+| core clock, cluster | 833 ps | setup -489.5 ps at SS, hold -138.7 ps at FF, unrepaired top (run 011 sign-off); -197.3 ps at global route before repair (run 013) | 011 sign-off, 013 |
 | flat timing, both levels | 833 ps | func: setup -500.0 ps at SS, -314.8 ps at FF; hold -64.5 ps at SS, -156.9 ps at FF (shift: hold the same, setup met) | 011, make flat-timing |
 | throughput | 2.0 cycles per descriptor | 2.000 | bench, test=workload |
 | tile latency | 10 cycles | 9 cycles (asserted in every run) | bench |
@@ -82,7 +94,7 @@ this README; the run-011 figures come from the flow at commit 62a63ac, the run-0
 | tile power at TT, workload | about 22 mW | 23.75 mW | 012 sign-off |
 | DRC, tile | no class beyond a stock block's | passes; no router marker, no short | 012 sign-off |
 | DRC, cluster | no class beyond a stock block's | 12 rules, 52,530 markers (52,416 V6 spacing in the grid's via stacks; 631 router markers) | 011 sign-off |
-| global-route overflow, cluster | none | 242 (3,191 in run 010) | 011 |
+| global-route overflow, cluster | none | 286 (run 012: 39; run 011: 242) | 013 |
 | mutants | at least 85% caught | tile 30 of 30 in the general draw; cluster 100% of its draw with the shared configuration bus | 011 sign-off |
 | coverage | 90% lines and branches | 99.7% lines, 99.6% branches | sign-off coverage |
 
@@ -119,6 +131,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Only `SIGNOFF PASS` from
     make check-floorplan        # floorplan and scan targets
     make signoff                # both levels from the sources, signoff run on
                                 # each, then the project's own checks
+    make ir-table RUN=NNN       # per-instance IR table and drop map from sign-off
+    make handoff                # views of both levels for integration
 
 `make test` is the test command that CI runs. Build output goes to
 `build/`, which may be a link to a cache folder.
