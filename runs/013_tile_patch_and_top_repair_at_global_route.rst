@@ -41,18 +41,29 @@ then every net routed again on its guides                1,968, 807, 772, 527 ..
 each pin moved to the nearest sibling leaf   678, 439,   incremental route (41 nets),
 of the same gated clock (clkbuf_3_4 and      440         stopped after three rounds
 clkbuf_3_1), no new clock cell
+as above, fill taken out only within 3 um    625, 386,   incremental route (41 nets);
+of the hold cell (131 cells) and placed      387, 194    a first try was killed for
+again after routing                                      memory (25 GB, beside a sign-off
+                                                         run); stopped at the session's
+                                                         end while still falling
 ===========================================  ==========  ===============================
 
 In every attempt the hold cell mended the scan path (-7.6 ps to +3.7 ps
 before routing), and the patched slews were under the limit before
 routing, but the markers stayed in the same square (x 40 to 60 um, y 75
 to 100 um), on the nets of the placement buffers there and on VDD and
-VSS. Run 012's full route from the global route's guides converged to
+VSS. Only the last attempt, which leaves the fill in place away from
+the new cell, was still falling (194 markers after four rounds) when it
+was stopped; it is the one to run to the end next. Run 012's full route from the global route's guides converged to
 no marker; routes from the guides of an incremental global route did
 not, with or without the wires of the other nets. The cause is not
 found. The tile's database and views are run 012's again (the patch's
 database was taken through the final stage once and then set aside), and
-its pending rows stand with run 012's figures.
+its pending rows stand with run 012's figures. Signed off again on
+that database with the pending rows as they now read::
+
+    SIGNOFF OPEN ppr_tile (not signed off): 25 passed; open: slack, clocks
+    setup_slack_ns=0.003743 hold_slack_ns=-0.007553 power_mw=23.751
 
 Every patch session also stopped once with ``DRT-1231`` on
 ``entries[1550]/SE``, a pin that no patch touched; the stage now routes
@@ -112,8 +123,15 @@ The repair at global route stopped with ``EST-0104`` twice more:
 So any session in which the clock tree has been edited through odb
 stops in repair. The rebalance now runs in a session of its own
 (flow/clock_rebalance.tcl, database 5_0_clock_rebalance), and the
-global route stage reads its database. That run was started at the end
-of this session and its result is not part of this record.
+global route stage reads its database. Run so, the global route read
+-230.5 ps before repair with 236 overflow (the router again dropped the
+wide rule of one clock net), and every tile pin came within the top's
+share: 254.2 to 267.5 ps, the strips' and channels' branches 512.7 to
+544.8 ps. The repair then started without EST-0104, but
+``repair_design`` had not finished its first iteration (35,061 nets to
+check) after 30 minutes, as in run 011, and the run was stopped at the
+session's end. Which nets make it slow is still to be found (the
+closure's item 5).
 
 Not run: the top's detailed route and sign-off, the tile's sign-off on
 a patched database, flat timing, clock insertion, per-instance IR, scan

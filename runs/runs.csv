@@ -49,3 +49,8 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 012,64dd9fc,ppr_cluster,placement,24,-54.3,-108.5,37.6,,,24259,130297,0.800,request register at the channel's middle (-91.1 with it at the unit's end)
 012,0bff1ef,ppr_cluster,clock tree,24,-159.2,-8766.7,3.6,,,29911,131003,0.804,tree estimate 518.7 ps to every flop; tile pins about 219 to 255 ps
 012,0bff1ef,ppr_cluster,global route,24,-392.9,-15361.4,-44.7,39,,29927,,0.804,branches at 474 to 530 ps before rebalancing; repair stopped with EST-0104
+013,8d15cae,ppr_tile,patch,24,,,,,194,,,,patch stage on run 012's ECO database: hold cell on the scan miss and four clock pins to sibling leaves; routes left 485, 480 and 440 (stopped) markers; the fourth (fill kept away from the new cell) 194 after four rounds, stopped; not used
+013,0bff1ef,ppr_tile,sign-off,24,3.7,0.0,-7.6,,0,114859,8229,0.543,OPEN: 25 pass; open slack (hold -7.6 ps) and clocks (slew 82.9 ps on 4 pins); run 012's database
+013,8a9e04b,ppr_cluster,placement,24,-148.5,-596.5,36.8,,,24232,130288,0.800,port buffers beside their ports after stitching; worst config_rst_n to tile 7's stage
+013,8a9e04b,ppr_cluster,clock tree,24,-262.6,-5623.8,2.9,,,29697,130978,0.804,branches 507 to 525 ps after balancing
+013,cef169d,ppr_cluster,global route,24,-230.5,-6284.3,-35.0,236,,29711,130980,0.804,rebalance in its own session; tile pins 254.2 to 267.5 ps; repair_design had not finished its first iteration at the session's end

@@ -32,21 +32,29 @@ What stands after run 013 (records in runs/; figures from commit
 0bff1ef for the tile and from this README's commit for the top, unless
 a row says otherwise):
 
-* Tile (run 012, signed off in full): FAIL with 21 checks passing. It
+* Tile (run 012's database): signed off again in run 013 with the
+  pending rows brought up to date, OPEN with 25 checks passing and only
+  slack and clocks open (run 012's verdict, on stale rows, was FAIL). It
   routes clean (no router marker, no DRC marker, no short) and meets
   setup on extracted wires (+3.7 ps at SS). Open: hold -7.6 ps at FF on
   one scan endpoint, and clock slew 82.9 ps at TT on four clock pins
   (limit 60 ps), the far loads of one leaf of the extractor's gated
   clock. Run 013's patch stage mends both before routing (a delay cell
-  on the scan path, the four pins moved to nearer leaves), but its
-  routes left 440 to 485 router markers in the tile's crowded corner in
-  every attempt, so the tile's database is still run 012's. Power
+  on the scan path, the four pins moved to nearer leaves), but no
+  patched route finished without router markers in the tile's crowded
+  corner (485 and 480 in the first two attempts, 440 after three rounds
+  in the third; the fourth reached 194 after four rounds and was
+  stopped while still falling), so the tile's
+  database is still run 012's. Power
   23.75 mW.
 * Cluster: not routed or signed off since run 011. Run 013 placed it
   again and reached global route at -197.3 ps before repair (run 012:
-  -392.9 ps), with tile pins at 262 to 281 ps, but 286 overflow; its
-  repair stopped on EST-0104 in every session that had edited the clock
-  tree, and the tree's rebalance now runs in a session of its own. The
+  -392.9 ps), but 286 overflow; its repair stopped on EST-0104 in every
+  session that had edited the clock tree. With the tree's rebalance in a
+  session of its own, the global route read -230.5 ps and 236 overflow,
+  every tile pin within the top's 270 ps share (254 to 268 ps), and the
+  repair started, but `repair_design` did not finish its first
+  iteration before the session ended. The
   cluster's sign-off figures in `signoff/pending` and below are still
   run 011's (setup -489.5 ps, hold -138.7 ps, 3.35% drop without the
   tiles' current).
