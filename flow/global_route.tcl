@@ -41,12 +41,15 @@ write_checkpoint 5_1_0_global_route
 # which reroutes only the nets that repair touched. A rerouted net can
 # come out longer than its estimate (run 010: -192 ps after a repair that
 # closed). Outside that mode the repair stops on the parasitics that it
-# can't update (EST-0104).
+# can't update (EST-0104). The incremental mode takes the first pass's
+# congestion option too: without it, every reroute of a few nets on a
+# route with overflow also rerouted every net through the overflow, and
+# repair_design at the top did not finish in 30 minutes (run 013).
 if {!$global_route_repair} {
   write_checkpoint 5_1_global_route
   exit
 }
-global_route -start_incremental
+global_route -start_incremental {*}$global_route_options
 if {$global_route_repair} {
   set crossings [release_crossings]
   repair_design
@@ -59,7 +62,7 @@ if {$global_route_repair} {
   move_cells_off_blocks
 }
 detailed_placement
-global_route -end_incremental -guide_file $build/5_route.guide \
+global_route -end_incremental {*}$global_route_options -guide_file $build/5_route.guide \
   -congestion_report_file $build/5_2_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_2_global_route_repaired
