@@ -547,3 +547,15 @@ beat that completed its window. Its sustained run (every beat valid, one
 that fit in 65 bytes) prints the cycles per descriptor against the limit
 of 2.0 and gives the activity for power. The tile is tested where it
 stands, and its power is that of ``u_tile0`` in that run.
+
+The bench leaves the high bits of the tile counters untested. A counter
+reaches bit 31 only after 2^31 events, and no port gives a quicker way
+there, because a reset and a write both clear a counter whatever the
+data, and a scan shift leaves the state undefined until a reset clears
+it again. The fastest stimulus, a start beat without an end in every
+cycle, aborts one packet a cycle, so ABORTS would need 2^31 cycles, about
+85 hours of simulation at the bench's 7,000 cycles a second. The longest
+run is about 6,000 cycles, so bits 13 to 31 of every counter and the wrap
+to zero are never exercised, and a mutant that holds one of those bits
+survives the mutation check (run 014 drew one, bit 31 of ABORTS in tile
+counter 1).

@@ -1910,11 +1910,11 @@ module ppr_cluster_tb;
   endfunction
 
   // One-beat packets that end inside or just before a type word, with non-zero bytes behind the end.
-  // Tile t's tags put the type word at 14 + 2t and 30 + 2t, and the word reads {0xC3, 0} or 0 there.
-  function automatic void queue_cut_type_words(int port);
+  // The tags of the port's tile put the type word at 14 + 2s and 30 + 2s, and the word reads {0xC3, 0} or 0 there.
+  function automatic void queue_cut_type_words(int port, int shift);
     int position;
     for (int tag = 0; tag < 2; tag++) begin
-      position = tag == 0 ? 14 + 2 * port : 30 + 2 * port;
+      position = tag == 0 ? 14 + 2 * shift : 30 + 2 * shift;
       for (int length = position; length <= position + 2; length++) begin
         stim.fill_random(64, 1);
         stim.set16(12, tag == 0 ? 16'hA500 : 16'hA600);
@@ -1974,18 +1974,23 @@ module ppr_cluster_tb;
       wait_traffic_done();
     end
 
-    // type words cut by the end of a one-beat packet
+    // Type words cut by the end of a one-beat packet. In round r tile t reads them at 14 + 2s and
+    // 30 + 2s with s = (t + r) mod 8, so every tile sees a cut word at each even byte from 14 to 44.
     stim.cfg_begin();
-    for (int tile = 0; tile < PORTS; tile++) begin
-      stim.cfg_write(tile, ADDRESS_ETYPE + 4, etype_word(16'h0000, KIND_END, 0, 0));
-      stim.cfg_write(tile, ADDRESS_ETYPE + 5, etype_word(16'hC300, KIND_END, 0, 0));
-      stim.cfg_write(tile, ADDRESS_ETYPE + 6, etype_word(16'hA500, KIND_TAG, 0, tile));
-      stim.cfg_write(tile, ADDRESS_ETYPE + 7, etype_word(16'hA600, KIND_TAG, 1, tile + 8));
-    end
+    stim.cfg_write(TARGET_ALL, ADDRESS_ETYPE + 4, etype_word(16'h0000, KIND_END, 0, 0));
+    stim.cfg_write(TARGET_ALL, ADDRESS_ETYPE + 5, etype_word(16'hC300, KIND_END, 0, 0));
     stim.cfg_send();
-    wait_config_done();
-    for (int port = 0; port < PORTS; port++) queue_cut_type_words(port);
-    wait_traffic_done();
+    for (int round = 0; round < PORTS; round++) begin
+      stim.cfg_begin();
+      for (int tile = 0; tile < PORTS; tile++) begin
+        stim.cfg_write(tile, ADDRESS_ETYPE + 6, etype_word(16'hA500, KIND_TAG, 0, (tile + round) % PORTS));
+        stim.cfg_write(tile, ADDRESS_ETYPE + 7, etype_word(16'hA600, KIND_TAG, 1, (tile + round) % PORTS + 8));
+      end
+      stim.cfg_send();
+      wait_config_done();
+      for (int port = 0; port < PORTS; port++) queue_cut_type_words(port, (port + round) % PORTS);
+      wait_traffic_done();
+    end
 
     // Tags of 0 to 15 words, tile t's of t and t + 8, with their type words at their ends, so that
     // the levels after them start at every even byte.
