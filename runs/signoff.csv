@@ -19,15 +19,15 @@ ppr_tile,bench_config_cycles_per_read,1
 ppr_tile,bench_cycles_per_descriptor,2
 ppr_tile,bench_traffic_end_ns,1125
 ppr_tile,bench_traffic_start_ns,116
-ppr_tile,cell_area_um2,8229.08
+ppr_tile,cell_area_um2,8232.13
 ppr_tile,core_area_um2,15165.2
 ppr_tile,die_area_um2,15719.1
 ppr_tile,excepted_endpoints,0
 ppr_tile,exceptions,1
-ppr_tile,hold_slack_ns,-0.007553
+ppr_tile,hold_slack_ns,0.00157
 ppr_tile,period_ns,0.8333
-ppr_tile,power_mw,23.7514
-ppr_tile,setup_slack_ns,0.003743
+ppr_tile,power_mw,23.7559
+ppr_tile,setup_slack_ns,0.00552
 ppr_tile,synth_cells,37432
 ppr_tile,timed_endpoints,39154
-ppr_tile,wire_length_um,653493
+ppr_tile,wire_length_um,653383

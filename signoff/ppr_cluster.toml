@@ -50,7 +50,7 @@ reason = "reserved descriptor bits, zero by the interface specification; the top
 workload = "+test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
-# Each tile draws its own sign-off run's power (run 011: 22.87 mW at TT on
+# Each tile draws its own sign-off run's power (run 014: 23.76 mW at TT on
 # this workload). Left to the default, the top's run gave the tiles no
 # current at all (macro power 0 mW in run 011).
-macro_mw.ppr_tile = 22.87
+macro_mw.ppr_tile = 23.76
