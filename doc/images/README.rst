@@ -36,8 +36,7 @@ Unit and strip pictures
        west edge. The register file and rule table are in the north
        middle, and the extractor's cells are spread thin over the
        north-east. The ingress port registers lie along the south edge.
-     - build/ppr_tile/final.odb of run 011 (threshold swaps on the
-       routing of run 010)
+     - build/ppr_tile/final.odb of run 014, the signed-off tile
    * - ppr_cluster_regions.png
      - The top's cells coloured by strip and channel, and the eight tiles
        as outlined boxes with their orientation. The ingress crossing
