@@ -54,3 +54,13 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 013,8a9e04b,ppr_cluster,placement,24,-148.5,-596.5,36.8,,,24232,130288,0.800,port buffers beside their ports after stitching; worst config_rst_n to tile 7's stage
 013,8a9e04b,ppr_cluster,clock tree,24,-262.6,-5623.8,2.9,,,29697,130978,0.804,branches 507 to 525 ps after balancing
 013,cef169d,ppr_cluster,global route,24,-230.5,-6284.3,-35.0,236,,29711,130980,0.804,rebalance in its own session; tile pins 254.2 to 267.5 ps; repair_design had not finished its first iteration at the session's end
+014,309e4d8,ppr_tile,placement,24,-13.2,-127.0,11.4,,,48079,7845,0.517,rebuilt on a new machine; matches run 012
+014,309e4d8,ppr_tile,clock tree,24,-33.4,-40.9,3.5,,,50458,8271,0.545,
+014,309e4d8,ppr_tile,global route repaired,24,5.8,0.0,1.3,0,,50588,8284,0.546,
+014,309e4d8,ppr_tile,detailed route,24,,,,0,0,,,,six rounds (29995 7799 7008 387 24 0) in 60 minutes
+014,309e4d8,ppr_tile,patch,24,,,-0.3,,0,,,,four clock pins to sibling leaves; 23 HB1 cells on ingress hold misses; seven rounds (1912 354 320 44 7 7 0) in 42 minutes; hold read in the TT and FF session
+014,309e4d8,ppr_tile,sign-off,24,5.5,0.0,1.6,,0,50611,8232,0.546,SIGNOFF PASS: 27 checks; slew 58.3 ps; power 23.76 mW; IR 0.537%
+014,309e4d8,ppr_cluster,placement,24,-147.1,-973.6,33.3,,,24523,130339,0.800,on the tile's views of its routed database before the ECO
+014,309e4d8,ppr_cluster,clock tree,24,-322.7,-10231.8,4.6,,,30121,131043,0.804,branches balanced to 554.6 ps
+014,309e4d8,ppr_cluster,global route,24,-220.4,-8759.2,-33.4,255,,30140,131045,0.804,tile pins 264.9 to 280.0 ps; strips and channels 557.7 to 595.5 ps
+014,309e4d8,ppr_cluster,global route repaired,24,-224.0,-5849.9,-26.0,,,31037,131203,0.805,repair completes with the incremental mode's congestion option; 699 buffers on 270 slew and 31 capacitance misses

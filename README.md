@@ -22,89 +22,78 @@ units, router markers and congestion maps).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 02eba5b,
-with four changes in the top since the first freeze that sign-off and
-global routing called for, the last the pipelined reply merge of run
-012 (see doc/spec.rst, RTL freeze). Every check that failed stands in
+The tile (`ppr_tile`) is **signed off**: `signoff run` gave SIGNOFF
+PASS with 27 checks on run 014's database, which `make` rebuilt from
+the committed flow on a new machine. The cluster (`ppr_cluster`) is
+**not signed off**. The RTL is frozen at commit 02eba5b, with four
+changes in the top since the first freeze that sign-off and global
+routing called for, the last the pipelined reply merge of run 012 (see
+doc/spec.rst, RTL freeze). Every check that fails stands in
 `signoff/pending` with its figure and cause.
 
-What stands after run 013 (records in runs/; figures from commit
-0bff1ef for the tile and from this README's commit for the top, unless
-a row says otherwise):
+What stands after run 014 (records in runs/; figures from run 014 on
+the flow of commit 309e4d8 unless a row names another run):
 
-* Tile (run 012's database): signed off again in run 013 with the
-  pending rows brought up to date, OPEN with 25 checks passing and only
-  slack and clocks open (run 012's verdict, on stale rows, was FAIL). It
-  routes clean (no router marker, no DRC marker, no short) and meets
-  setup on extracted wires (+3.7 ps at SS). Open: hold -7.6 ps at FF on
-  one scan endpoint, and clock slew 82.9 ps at TT on four clock pins
-  (limit 60 ps), the far loads of one leaf of the extractor's gated
-  clock. Run 013's patch stage mends both before routing (a delay cell
-  on the scan path, the four pins moved to nearer leaves), but no
-  patched route finished without router markers in the tile's crowded
-  corner (485 and 480 in the first two attempts, 440 after three rounds
-  in the third; the fourth reached 194 after four rounds and was
-  stopped while still falling), so the tile's
-  database is still run 012's. Power
-  23.75 mW.
-* Cluster: not routed or signed off since run 011. Run 013 placed it
-  again and reached global route at -197.3 ps before repair (run 012:
-  -392.9 ps), but 286 overflow; its repair stopped on EST-0104 in every
-  session that had edited the clock tree. With the tree's rebalance in a
-  session of its own, the global route read -230.5 ps and 236 overflow,
-  every tile pin within the top's 270 ps share (254 to 268 ps), and the
-  repair started, but `repair_design` did not finish its first
-  iteration before the session ended. The
-  cluster's sign-off figures in `signoff/pending` and below are still
-  run 011's (setup -489.5 ps, hold -138.7 ps, 3.35% drop without the
-  tiles' current).
-* Function and logic: the testbench passes its 12 runs, with each tile
-  stage reading its registers at the edge that the interface
-  specification tabulates; on the current RTL sign-off's bench,
-  coverage (99.7% lines) and mutants pass.
-* Own checks: scan shift and four-state reset passed on run 011's final
-  netlists. Flat timing and clock insertion fail on run 011's databases
-  and have not run since. The per-instance IR check and its table
-  generator (`make ir-table`) fail on run 011's drop map, in which the
-  tiles drew no current; doc/ir_instances.rst holds no figures yet.
-  SLVT share 5.60% passed (run 011).
-* Hand-off: `make handoff` writes both levels' views (GDS, LEF, Liberty
-  at SS, TT and FF, netlist, SPEF, each mode's SDC) and fails unless the
-  tile's views are those that the cluster's sign-off read, which is not
-  the case until the cluster is signed off on run 012's tile. Release
-  1.0 has not been made: the design is not signed off.
+* Tile: SIGNOFF PASS. Setup +5.5 ps at SS, hold +1.6 ps at FF, clock
+  slew 58.3 ps at TT (limit 60), no router or DRC marker, 23.76 mW. The
+  patch stage mended 23 ingress hold misses and four slow clock pins on
+  the routed database, and its route converged in seven rounds. The
+  gate-level scan shift and four-state reset simulation pass on its
+  netlist.
+* Cluster: its repair at global route now completes (it had not
+  finished in 30 minutes since run 011, because the router's
+  incremental mode rerouted every net through the overflow on each
+  update). After the repair the global route reads -224.0 ps, hold
+  -26.0 ps, with 255 overflow, most of it single wires stepping
+  sideways over the lower tiles where the top's M7 straps take a gcell
+  column of the upper tiles' ingress crossings (run 014 record). Its
+  detailed route, ECO and sign-off figures in `signoff/pending` are
+  still run 011's (setup -489.5 ps, hold -138.7 ps, 3.35% drop without
+  the tiles' current).
+* Function and logic: the testbench passes its 12 runs; the tile's
+  sign-off bench, coverage and mutants pass. One mutant survives by
+  design of the bench's length (a counter's bit 31, doc/spec.rst,
+  Verification).
+* Own checks: flat timing, clock insertion and per-instance IR fail on
+  run 011's databases and have not run since; doc/ir_instances.rst
+  holds no figures yet. SLVT share 5.60% passed (run 011).
+* Hand-off: `make handoff` writes both levels' views and fails unless
+  the tile's views are those that the cluster's sign-off read, which
+  needs a cluster sign-off on run 014's tile. Release 1.0 has not been
+  made: the cluster is not signed off.
 
 ## Targets and results
 
-Figures are from the run that each row names, on the flow as landed with
-this README; the run-011 figures come from the flow at commit 62a63ac, the run-012 tile figures from commit 0bff1ef, and the run-013 figures from this README's commit.
+Figures are from the run that each row names: the run-011 figures from
+the flow at commit 62a63ac, the run-013 figures from commit 6de9091, and
+the run-014 figures from the flow at commit 309e4d8.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, tile | 833 ps | met: setup +3.7 ps at sign-off on the routed tile | 012 sign-off |
-| hold, tile, at FF | 8 ps uncertainty | -7.6 ps on 1 of 19,492 endpoints (a scan path) | 012 sign-off |
-| core clock, cluster | 833 ps | setup -489.5 ps at SS, hold -138.7 ps at FF, unrepaired top (run 011 sign-off); -197.3 ps at global route before repair (run 013) | 011 sign-off, 013 |
+| core clock at SS, tile | 833 ps | met: setup +5.5 ps at sign-off | 014 sign-off |
+| hold, tile, at FF | 8 ps uncertainty | met: +1.6 ps | 014 sign-off |
+| core clock, cluster | 833 ps | setup -489.5 ps at SS, hold -138.7 ps at FF, unrepaired top (run 011 sign-off); -224.0 ps, hold -26.0 ps at global route after repair (run 014) | 011 sign-off, 014 |
 | flat timing, both levels | 833 ps | func: setup -500.0 ps at SS, -314.8 ps at FF; hold -64.5 ps at SS, -156.9 ps at FF (shift: hold the same, setup met) | 011, make flat-timing |
 | throughput | 2.0 cycles per descriptor | 2.000 | bench, test=workload |
 | tile latency | 10 cycles | 9 cycles (asserted in every run) | bench |
-| tile cells | about 25,000 planned, at most 50,000 | 37,432 synthesized, 46,839 routed | 010, 011 sign-off |
+| tile cells | about 25,000 planned, at most 50,000 | 37,370 logic cells in sign-off's count (buffers and ties aside), 37,432 synthesized; 50,611 placed with buffers, taps and the tree | 014 sign-off |
 | top's own cells | about 14,000 planned, at most 28,000 | 15,923 synthesized, 27,345 routed | 011 |
-| tile utilization | 52% | 54.3% (8,229 um2 of cells at the side of 125.376 um; the placement repairs on a 1.5 times wire estimate now) | 012 sign-off |
+| tile utilization | 52% | 54.6% (8,232 um2 of cells at the side of 125.376 um; the placement repairs on a 1.5 times wire estimate now) | 014 sign-off |
 | cluster outline | from the tile side | 572.51 x 287.82 um, routed; proposed for the limits | 011 |
-| insertion, tile pin to flop | 290 ps planned | 257 ps mean at SS | 011 sign-off |
+| insertion, tile pin to flop | 290 ps planned | 256.8 ps at SS | 014 sign-off |
 | insertion and skew across both levels | 595 ps, skew 100 ps | cluster pin to tile pin 504.1 ps, to any flop 771.9 ps, skew over all flops 257.5 ps, strip flop to its tile's port register 218.5 ps (limit 20 ps), at SS | 011, make clock-insertion |
-| skew | 100 ps | tile 60.1 ps; top's own flops 106.9 ps | 011 sign-off |
-| clock-pin slew at TT | 60 ps | tile 82.9 ps on 4 pins (run 012); top 98.0 ps on 14 reply registers (run 011) | 011, 012 sign-off |
+| skew | 100 ps | tile 54.7 ps (014); top's own flops 106.9 ps (011) | 011, 014 sign-off |
+| clock-pin slew at TT | 60 ps | tile 58.3 ps (run 014); top 98.0 ps on 14 reply registers (run 011) | 011, 014 sign-off |
 | Vt mix | SLVT at most 25% | 5.60% of cells (22,534 of 402,057 at both levels) | 011, make slvt-share |
-| static IR drop, tile | 0.6% of the 2.4% | 0.513% at 22.9 mW | 011 sign-off |
+| static IR drop, tile | 0.6% of the 2.4% | 0.537% at 23.76 mW | 014 sign-off |
 | static IR drop, top | 1.8% of the 2.4% | 3.35% on VDD, 2.61% on VSS at 47.2 mW in the top's own cells | 011 sign-off |
 | static IR drop per instance | 3% at 1.25 x peak | not measured: the script fails on run 011's drop map, in which the tiles drew no current | 011, make ir-instances |
-| tile power at TT, workload | about 22 mW | 23.75 mW | 012 sign-off |
-| DRC, tile | no class beyond a stock block's | passes; no router marker, no short | 012 sign-off |
+| tile power at TT, workload | about 22 mW | 23.76 mW | 014 sign-off |
+| DRC, tile | no class beyond a stock block's | passes; no router marker, no short | 014 sign-off |
 | DRC, cluster | no class beyond a stock block's | 12 rules, 52,530 markers (52,416 V6 spacing in the grid's via stacks; 631 router markers) | 011 sign-off |
-| global-route overflow, cluster | none | 286 (run 012: 39; run 011: 242) | 013 |
-| mutants | at least 85% caught | tile 30 of 30 in the general draw; cluster 100% of its draw with the shared configuration bus | 011 sign-off |
-| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | sign-off coverage |
+| global-route overflow, cluster | none | 255 (run 013: 286; run 012: 39; run 011: 242) | 014 |
+| mutants | at least 85% caught | tile passes, one survivor (a counter's bit 31) in run 014's draw; cluster 100% of its draw with the shared configuration bus (011) | 011, 014 sign-off |
+| coverage | 90% lines and branches | tile 99.5% lines, 99.2% branches | 014 sign-off |
 
 ## Layout of the repository
 
