@@ -118,6 +118,17 @@ ch2 280.0, ch3 278.8 ps), and the strips' and channels' flops reach
 request register in the middle channel to a tile request register at
 the east end (request_mid_address[5] to request_tile_address[61]), with
 two wire segments of 376 ps and 276 ps between BUFx16f repeaters.
+The request chain to the upper tiles' configuration stages runs from
+one vertical channel to the next at y 195 um, which the placement's
+Steiner tree and its repeaters take straight over tile 5. No layer
+runs sideways over a tile, so the global route takes the segment from
+(294, 195) to (431, 196) up M3 to the north strip, along it on M4 at
+y 278 um and down M7 again, about 300 um with no repeater between
+(its guides in the database). The same global route with
+``-resistance_aware`` changed the worst path by 1.1 ps (-219.3 ps, TNS
+-7,290 against -8,759 ps before repair), so the layers are not the
+cause; the repeaters of nets that cross a tile need to sit on the
+route's detour, or the chain on a path that has a sideways layer.
 
 Top: what sends wires over the tiles
 ------------------------------------
