@@ -4,7 +4,8 @@ Run 014: the tile signs off, and the top's repair at global route completes
 This run began on a new machine with an empty build folder, so both
 levels were built again from the committed flow. The tile went through
 every stage to GDS and signed off. The top reached global route with its
-repair finished for the first time, and was then routed. Figures are
+repair finished for the first time, and was then routed to 234
+markers. Figures are
 from the flow of commit 309e4d8 (the tile's stages ran its commands
 before that commit's change to the top's incremental routing, which
 leaves the tile's commands as they were).
@@ -149,10 +150,34 @@ ingress pins of the tile out of the top's strap columns (pins and straps
 on one pitch, with the tiles' x offsets a multiple of it) would remove
 the cause; it changes the tile's pins, so it is for a later run.
 
+Top: detailed route
+-------------------
+
+The router ran its 30 rounds in 96 minutes with 12 threads and ended at
+234 markers (20,445 after the first round, 572 after five, 315 from the
+27th to the 29th, 234 after the last; run 011: 631 after four rounds).
+
+=====================  ===============================================
+class                  markers
+=====================  ===============================================
+kind                   163 shorts, 26 metal spacing, 40 end-of-line,
+                       5 cut
+layer                  M6 106, M5 48, M4 43, M3 18, M2 14, V3 5
+where                  152 over the lower tiles (u_tile4 73, u_tile6
+                       50, u_tile2 23, u_tile0 6), 9 over the upper
+                       tiles, 73 in the strips and channels; 140 of
+                       those over a tile lie within 3 um of its edge
+=====================  ===============================================
+
+They lie where the global route left its overflow: over the lower
+tiles, near their edges, on M6, which over a tile is the tile's own
+layer. They stay until the crossings no longer step sideways there.
+
 Not run
 -------
 
-The top's ECO, patch, finish and sign-off; flat timing, clock insertion,
+The top's ECO (started at the end of the session and not read), patch,
+finish and sign-off; flat timing, clock insertion,
 per-instance IR, the top's scan shift and reset simulation. The top's
 figures in signoff/pending are still run 011's, with run 014's global
 route added.

@@ -47,8 +47,9 @@ the flow of commit 309e4d8 unless a row names another run):
   -26.0 ps, with 255 overflow, most of it single wires stepping
   sideways over the lower tiles where the top's M7 straps take a gcell
   column of the upper tiles' ingress crossings (run 014 record). Its
-  detailed route, ECO and sign-off figures in `signoff/pending` are
-  still run 011's (setup -489.5 ps, hold -138.7 ps, 3.35% drop without
+  detailed route ended at 234 markers after 30 rounds, 152 of them over
+  the lower tiles near their edges. Its ECO and sign-off have not run,
+  and the sign-off figures in `signoff/pending` are still run 011's (setup -489.5 ps, hold -138.7 ps, 3.35% drop without
   the tiles' current).
 * Function and logic: the testbench passes its 12 runs; the tile's
   sign-off bench, coverage and mutants pass. One mutant survives by
