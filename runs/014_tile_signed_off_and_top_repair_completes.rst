@@ -173,11 +173,15 @@ They lie where the global route left its overflow: over the lower
 tiles, near their edges, on M6, which over a tile is the tile's own
 layer. They stay until the crossings no longer step sideways there.
 
+The timing ECO on the routed top (threshold swaps, routing kept) read
+-182.9 ps setup (TNS -228.2 ps) and -48.6 ps hold on extracted wires,
+in the flow's session with SS and FF loaded. This is the flow's figure,
+not sign-off's.
+
 Not run
 -------
 
-The top's ECO (started at the end of the session and not read), patch,
-finish and sign-off; flat timing, clock insertion,
+The top's patch, finish and sign-off; flat timing, clock insertion,
 per-instance IR, the top's scan shift and reset simulation. The top's
 figures in signoff/pending are still run 011's, with run 014's global
 route added.

@@ -65,3 +65,4 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 014,309e4d8,ppr_cluster,global route,24,-220.4,-8759.2,-33.4,255,,30140,131045,0.804,tile pins 264.9 to 280.0 ps; strips and channels 557.7 to 595.5 ps
 014,309e4d8,ppr_cluster,global route repaired,24,-224.0,-5849.9,-26.0,,,31037,131203,0.805,repair completes with the incremental mode's congestion option; 699 buffers on 270 slew and 31 capacitance misses
 014,309e4d8,ppr_cluster,detailed route,24,,,,,234,,,,30 rounds (20445 3909 3018 755 ... 315 234) in 96 minutes; 152 markers over the lower tiles near their edges
+014,309e4d8,ppr_cluster,eco,24,-182.9,-228.2,-48.6,,,161248,162576,0.998,threshold swaps on the routed top; extracted wires, SS and FF in one session; cells and area with fill

@@ -48,7 +48,8 @@ the flow of commit 309e4d8 unless a row names another run):
   sideways over the lower tiles where the top's M7 straps take a gcell
   column of the upper tiles' ingress crossings (run 014 record). Its
   detailed route ended at 234 markers after 30 rounds, 152 of them over
-  the lower tiles near their edges. Its ECO and sign-off have not run,
+  the lower tiles near their edges. Its ECO session read -182.9 ps setup and -48.6 ps hold on
+  extracted wires (the flow's figure). Its patch and sign-off have not run,
   and the sign-off figures in `signoff/pending` are still run 011's (setup -489.5 ps, hold -138.7 ps, 3.35% drop without
   the tiles' current).
 * Function and logic: the testbench passes its 12 runs; the tile's
