@@ -264,8 +264,14 @@ proc tree_node {block name sinks leaf_size leaf_master node_master span} {
 
 # The trunk, the spine and the tile branches take double spacing on every
 # routing layer, as the builder's own root nets do, so that their delay
-# depends little on the wires beside them, and double width on M6 and
-# M7, where they run their length.
+# depends little on the wires beside them. They keep the layers' own
+# width. The kit's extraction rules give each layer's resistance for one
+# width only, and with double width on M6 and M7 these nets came out 6 to
+# 27 ps a stage slower once extracted than the global route's estimate
+# (run 015; the branch trees, without the rule, came out up to 20 ps
+# faster). A wider wire thus bought no speed at sign-off and took two
+# tracks, and the estimate most likely counted the width that the
+# extraction does not.
 proc apply_clock_spacing {nets} {
   set block [ord::get_db_block]
   set rule [$block findNonDefaultRule clock_spacing]
@@ -274,7 +280,7 @@ proc apply_clock_spacing {nets} {
     foreach layer [[ord::get_db_tech] getLayers] {
       if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7} continue
       set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-      $layer_rule setWidth [expr {[$layer getRoutingLevel] >= 6 ? 2 * [$layer getWidth] : [$layer getWidth]}]
+      $layer_rule setWidth [$layer getWidth]
       $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
     }
   }
@@ -343,4 +349,146 @@ proc rebalance_clock_branches {master tile_offset} {
   }
   puts [format "Clock branches rebalanced: %d buffers of %.1f ps" $added $step]
   return $added
+}
+
+# Trim on the routed database. The branches balanced on global-route
+# wires came apart once routed (run 015 at sign-off: the south strip's
+# flops about 55 ps ahead of the tiles' port registers, the west strip's
+# about 30 ps after them), so each branch that runs early is slowed to
+# the tiles' port registers by giving the delay buffers ahead of its root
+# a slower threshold flavour of the same footprint. The wires stay as
+# they are, so the swaps go onto the routed database as they are chosen.
+# The target is the mean of the tile branches (pin plus the tiles' own
+# insertion); a branch within tolerance of it, or later, is left alone.
+# Returns the swaps as a list of instance and new master.
+proc trim_clock_branches {tile_offset slow_masters tolerance} {
+  find_clock_branch_sinks
+  set block [ord::get_db_block]
+  set tiles {}
+  set latency {}
+  dict for {branch sinks} $::clock_branch_sinks {
+    set value [branch_latency $branch]
+    if {[string match tiles* $branch]} {
+      set value [expr {$value + $tile_offset}]
+      lappend tiles $value
+    }
+    dict set latency $branch $value
+  }
+  if {![llength $tiles]} {
+    utl::error FLW 52 "no tile branches to trim the clock to"
+  }
+  set target [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
+  set swaps {}
+  dict for {branch value} $latency {
+    if {[string match tiles* $branch] || $value >= $target - $tolerance} {
+      puts [format "Clock trim %s: %.1f ps (target %.1f), left" $branch $value $target]
+      continue
+    }
+    # the delay chain, nearest the root first
+    set chain {}
+    set net [[[$block findInst clkroot_$branch] findITerm A] getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} break
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    set now $value
+    set count 0
+    foreach master $slow_masters {
+      foreach buffer $chain {
+        if {$now >= $target - $tolerance} break
+        set old [[$buffer getMaster] getName]
+        # only towards slower flavours, in the order given
+        if {[lsearch -exact $slow_masters $old] >= [lsearch -exact $slow_masters $master]} continue
+        replace_cell [$buffer getName] $master
+        set next [branch_latency $branch]
+        # a step past the target by more than it gains is taken back
+        if {$next - $target > $target - $now} {
+          replace_cell [$buffer getName] $old
+          continue
+        }
+        set now $next
+        dict set swaps [$buffer getName] $master
+        incr count
+      }
+    }
+    puts [format "Clock trim %s: %.1f ps to %.1f ps (target %.1f), %d of %d delay buffers swapped" \
+      $branch $value $now $target $count [llength $chain]]
+  }
+  return $swaps
+}
+
+# The other half of the trim, on the routed database in the router's
+# incremental mode: a branch that runs late against the tiles' port
+# registers loses delay buffers from the root's end of its chain, as many
+# as its excess holds of the chain's own step. The first buffer of a
+# chain, on the trunk's wire, always stays, so that only short nets
+# beside the root change (run 015: the west strip's flops 35 ps and the
+# outer tiles' pins about 25 ps late at sign-off, behind 130 um trunk
+# wires that routed slower than estimated). Returns the nets to route
+# again.
+proc shorten_clock_branches {tile_offset tolerance} {
+  find_clock_branch_sinks
+  set block [ord::get_db_block]
+  set tiles {}
+  set latency {}
+  dict for {branch sinks} $::clock_branch_sinks {
+    set value [branch_latency $branch]
+    if {[string match tiles* $branch]} {
+      set value [expr {$value + $tile_offset}]
+      lappend tiles $value
+    }
+    dict set latency $branch $value
+  }
+  if {![llength $tiles]} {
+    utl::error FLW 53 "no tile branches to shorten the clock to"
+  }
+  set target [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
+  set touched {}
+  dict for {branch value} $latency {
+    if {$value <= $target + $tolerance} continue
+    set chain {}
+    set net [[[$block findInst clkroot_$branch] findITerm A] getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} break
+      set chain [linsert $chain 0 $driver]
+      set net [[$driver findITerm A] getNet]
+    }
+    if {[llength $chain] < 2} {
+      puts [format "Clock shorten %s: %.1f ps (target %.1f), no buffer to take out" $branch $value $target]
+      continue
+    }
+    set delays {}
+    foreach buffer $chain {
+      lappend delays [expr {[get_property [sta::find_pin "[$buffer getName]/Y"] arrival_max_rise] \
+        - [get_property [sta::find_pin "[$buffer getName]/A"] arrival_max_rise]}]
+    }
+    # the first buffer's delay carries the trunk wire's slew
+    set step [expr {[tcl::mathop::+ {*}[lrange $delays 1 end]] / ([llength $delays] - 1)}]
+    set count [expr {min([llength $chain] - 1, int(($value - $target) / $step + 0.5))}]
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [lindex $chain end-$i]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      lappend touched $input
+    }
+    puts [format "Clock shorten %s: %.1f ps (target %.1f), %d of %d delay buffers of %.1f ps taken out" \
+      $branch $value $target $count [llength $chain] $step]
+  }
+  return $touched
 }

@@ -420,7 +420,104 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name tiles -macro -cells ppr_tile -voltage_domains CORE -halo {0 0 0 0}
 # Default vias between M6 and M7 stand closer than the kit's V6 spacing.
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Pin exits at the tiles' edges. A tile's configuration and scan pins
+# (M4) and descriptor pins (M5) leave it on their own layer, straight
+# out, since its obstruction covers M3 to M6 over them. The grid's stacks
+# from the rails to M7 put M3 to M5 pads up to the tile's edge: where one
+# stood on a pin's track within 1 um, the pin had no legal exit (tile 2's
+# west edge, 39 router markers), and a VDD stack 0.15 um beyond the
+# descriptor pins' ends left 30 more (run 015); stacks 0.42 um and more
+# away left none. Each such pin gets an obstruction on M3 to M6 in front
+# of it while the grid is built, so that no stack goes there, and the
+# obstructions go again afterwards.
+set tech [[ord::get_db] getTech]
+# A box of a tile's master in the top's coordinates (R0 and MY only)
+proc tile_box {inst x1 y1 x2 y2} {
+  set box [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  switch [$inst getOrient] {
+    R0 { set rect [list [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] [expr {[$box xMin] + $x2}] [expr {[$box yMin] + $y2}]] }
+    MY { set rect [list [expr {[$box xMin] + $width - $x2}] [expr {[$box yMin] + $y1}] [expr {[$box xMin] + $width - $x1}] [expr {[$box yMin] + $y2}]] }
+    default { utl::error FLW 42 "[$inst getName]: orientation [$inst getOrient] not handled" }
+  }
+  set result [odb::Rect]
+  $result init {*}$rect
+  return $result
+}
+set exits {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [[$geometry getTechLayer] getName]
+        if {$layer ni {M4 M5}} continue
+        # the pin's box in the top's coordinates
+        set pin_box [tile_box $inst [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+        set cx [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set cy [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set out [expr {round($pin_exit_depth * $dbu)}]
+        set half [expr {round($pin_exit_half_width * $dbu)}]
+        if {$layer eq "M4" && [$pin_box xMin] == [$box xMin]} {
+          set rect [list [expr {[$box xMin] - $out}] [expr {$cy - $half}] [$box xMin] [expr {$cy + $half}]]
+        } elseif {$layer eq "M4" && [$pin_box xMax] == [$box xMax]} {
+          set rect [list [$box xMax] [expr {$cy - $half}] [expr {[$box xMax] + $out}] [expr {$cy + $half}]]
+        } elseif {$layer eq "M5" && [$pin_box yMax] == [$box yMax] && [string match desc* [$mterm getName]]} {
+          set rect [list [expr {$cx - $half}] [$box yMax] [expr {$cx + $half}] [expr {[$box yMax] + $out}]]
+        } else {
+          continue
+        }
+        foreach exit_layer {M3 M4 M5 M6} {
+          lappend exits [odb::dbObstruction_create $block [$tech findLayer $exit_layer] {*}$rect]
+        }
+      }
+    }
+  }
+}
+puts "Pin exits kept clear of the grid: [expr {[llength $exits] / 4}]"
 pdngen
+foreach obstruction $exits {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# The tiles' abstract leaves a strip of 0.75 um along one side free of
+# obstructions (x 124.625 to 125.376 of the tile), which the top's router
+# used: M6 jogs inside tile 4's east edge, and the global router, which
+# halves M7 only over an obstruction on M6, counted M7 in full over the
+# strip and piled crossings there (three M7 shorts, run 015). The strip
+# is closed on M1 to M6 at the top; the tile's supply pins end short of it.
+# Along the configuration edge, the detailed router ran top wires on the
+# M7 tracks just inside the tile and dropped their vias into the tile's
+# obstruction (116 router markers, run 015). M7 is closed there for
+# tile_edge_m7_keepout um inside the edge; the nearest crossings pass
+# 2.2 um from it.
+set strip_boxes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set master [$inst getMaster]
+  set covered_x 0
+  foreach obstruction [$master getObstructions] {
+    if {[[$obstruction getTechLayer] getName] eq "M6"} { set covered_x [expr {max($covered_x, [$obstruction xMax])}] }
+  }
+  set strip [tile_box $inst $covered_x 0 [$master getWidth] [$master getHeight]]
+  if {[$strip dx] > 0} {
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]
+    }
+    incr strip_boxes
+  }
+  # the configuration edge is the one that holds the M4 pins
+  set keepout [expr {round($tile_edge_m7_keepout * $dbu)}]
+  set west [expr {[$inst getOrient] eq "R0"}]
+  set x1 [expr {$west ? [$box xMin] : [$box xMax] - $keepout}]
+  odb::dbObstruction_create $block [$tech findLayer M7] $x1 [$box yMin] [expr {$x1 + $keepout}] [$box yMax]
+}
+puts "Tile strips closed: $strip_boxes"
 
 # Bumps: on a 50 um grid from (25, 25) um, VDD where i + j is even. Each
 # feeds its own net's M9 straps where they pass fully under its pad, so

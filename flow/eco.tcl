@@ -28,6 +28,13 @@ if {!$eco_reroute} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  # The top's clock branches are trimmed to the tiles' port registers
+  # first, on the routed wires, so that the setup swaps see the clock
+  # that sign-off will (flow/clock_branches.tcl).
+  if {$clock_branches} {
+    source flow/clock_branches.tcl
+    trim_clock_branches [tile_insertion $tile_views/ppr_tile_SS.lib] $clock_trim_masters $clock_trim_tolerance
+  }
   repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_size_down -skip_last_gasp
   set file [open $build/6_eco.swaps w]

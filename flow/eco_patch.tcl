@@ -24,6 +24,15 @@ proc location {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Late clock branches of the top lose delay buffers first
+# (flow/clock_branches.tcl); the early ones were slowed by the ECO stage.
+set touched_nets {}
+if {$clock_branches} {
+  source flow/clock_branches.tcl
+  lappend touched_nets {*}[shorten_clock_branches \
+    [tile_insertion $tile_views/ppr_tile_[lindex $corners 0].lib] $clock_trim_tolerance]
+}
+
 # Clock pins over the slew limit, by leaf. The sign-off limit is at TT,
 # which this session loads (CORNERS = TT FF); a pin over it sits at the
 # far end of a long leaf wire (run 012: four flops 30 um from a BUFx24
@@ -71,7 +80,6 @@ proc nearest_sibling_leaf {net iterm driver} {
   return $best
 }
 set new_cells {}
-set touched_nets {}
 set copies 0
 dict for {net_name sinks} [slow_clock_pins $clock_patch_slew] {
   set net [$block findNet $net_name]
@@ -232,7 +240,9 @@ proc neighbour_nets {inst reach} {
     if {[[$other getMaster] isBlock]} continue
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+      # Nets with a non-default rule (the clock trunks) keep their wires,
+      # since their pins do not move.
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL"} { lappend nets $net }
     }
   }
   return $nets
@@ -250,6 +260,20 @@ foreach net $touched_nets { reroute $net }
 puts "Patch: [llength $new_cells] cells, [llength $touched_nets] nets routed again"
 global_route -end_incremental -guide_file $build/6_1_patch.guide -allow_congestion
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+# The router, run on a routed database, crashed while writing its wires
+# whenever a net kept the top's block-level clock rule (signal 11 in
+# odb::dbWireEncoder::newPath): twice on the full patch of run 015, and
+# on a patch of one delay cell, which routed and was written once the
+# rule was taken off every net. The rule only guides routing, and those
+# nets are not routed again here, so it comes off before the router.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "Patch: clock rule taken off $ruled nets"
 set_thread_count $route_threads
 # A pin left without an access point all the same: its net loses its
 # wires too, and the router starts again, up to five times.

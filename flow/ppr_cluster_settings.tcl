@@ -36,6 +36,16 @@ set m8_width 2.0
 set m9_width 2.0
 set top_strap_pitch 6.0
 
+# Pin exits at the tiles' edges, kept clear of the grid's via stacks
+# (flow/cluster_floorplan.tcl): depth out from the edge and half width
+# across the pin, um. Stacks 0.42 um and more from a pin's end left no
+# router markers in run 015.
+set pin_exit_depth 0.6
+set pin_exit_half_width 0.1
+# M7 closed this far inside each tile's configuration edge, um: 5 of the
+# 9 M7 tracks of the gcell column on the edge lie inside the tile there.
+set tile_edge_m7_keepout 0.45
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
@@ -113,6 +123,12 @@ set clock_branch_trees {
   * {20 BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL 0}
 }
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
+# After routing, early branches are slowed by swapping their delay
+# buffers to these flavours, in order, until within the tolerance (ps)
+# of the tiles' port registers (flow/clock_branches.tcl). Run 015 came
+# out of routing with its south strip about 55 ps early against them.
+set clock_trim_masters {BUFx4_ASAP7_75t_L}
+set clock_trim_tolerance 8
 set clock_wire_layer M6
 set clock_cell_padding 0
 # The clock-net repair's own limit of 108 um put BUFx2 and BUFx3

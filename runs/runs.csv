@@ -78,3 +78,10 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 017,fb59f2b,ppr_cluster,global route repaired,24,7.6,0.0,-0.5,0,,,,,trial on run 015 clock tree: a full global route after the repair (not committed); detailed route stopped after starting to free cores
 015,fb59f2b,ppr_cluster,patch,24,,,-23.7,,204,,,,165 hold delay cells on the configuration unit's inputs; 30 rounds (4677 858 ... 204) in 69 minutes; the router crashed in post-processing (signal 11); no database
 015,fb59f2b,ppr_cluster,sign-off,24,15.5,0.0,-31.4,,205,,,,on the ECO database; drc lvs and function checks not run; hold at FF on 175 endpoints; port skew 57.6 ps; 84 slew pins; IR VDD 2.11% VSS 6.0%; 233.8 mW
+015,working tree after 1e730c8,ppr_cluster,eco,24,13.5,0.0,-40.3,,,156503,162576,0.998,run 015 routed database again with the clock trim: 22 delay buffers to the LVT flavour (south +27.6 ps to 526.5 ps; north +27.7 ps; channels3 +31.6 ps; target 532.4 ps at SS); hold from the SDC read before the trim
+015,working tree after 1e730c8,ppr_cluster,patch,24,,,-23.1,,189,,,,west chain shortened by 2 delay buffers and tiles_ch0 and tiles_ch4 by 1 each (TT); 114 hold delay cells; 2451 nets routed in 64 minutes to 189 markers; the router crashed again in post-processing (signal 11); no database
+015,working tree after 1e730c8,ppr_cluster,patch test,24,,,,,205,,,,one delay cell: the router crashed in post-processing with the clock rule on the trunk nets and routed and wrote the database with it taken off every net
+018,working tree after 1e730c8,ppr_cluster,placement,24,-65.9,-160.0,36.9,,,24653,130311,0.800,pin exits kept clear of the grid (1528 pins); tile strips closed on M1-M6; M7 closed 0.45 um inside the configuration edges; clock rule at single width
+018,working tree after 1e730c8,ppr_cluster,clock tree,24,-188.4,-5160.5,3.0,,,30213,131009,0.804,
+018,working tree after 1e730c8,ppr_cluster,global route,24,-126.9,-4696.1,-20.0,0,,30222,131010,0.804,first pass 760 mm and no overflow; tile pins 272.0 to 282.1 ps by estimate (run 015: 254.4 to 264.9)
+018,working tree after 1e730c8,ppr_cluster,global route repaired,24,-13.3,-13.3,-1.7,,,30826,131098,0.805,stopped here when the session's time ran out; not routed

@@ -53,6 +53,16 @@ flow of commit fb59f2b):
   41.7 ps), 84 slew pins, and a static drop of 2.11% on VDD and 6.0% on
   VSS in the south strip (limit 1.8%). Antenna, DRC, LVS and the
   function checks were not run on run 015's top.
+* Since run 015 (runs/018_clock_trim_patch_crash_and_tile_edges.rst):
+  the ECO stage trims the top's clock branches on the routed wires, the
+  patch stage shortens late branches and takes the clock rule off the
+  nets before its router (with the rule on, the router crashed writing
+  even a one-cell patch), the floorplan keeps the tiles' pin exits clear
+  of the grid's via stacks and closes M7 inside the configuration edges
+  and the tiles' open strip, and the trunk rule keeps single width. Run
+  018 took these to the repair at global route (-13.3 ps, hold -1.7 ps,
+  no overflow) and was not routed; the figures above are still run
+  015's.
 * Function and logic: the testbench passes its 12 runs; the tile's
   sign-off bench, coverage and mutants pass. One mutant survives by
   design of the bench's length (a counter's bit 31, doc/spec.rst,
