@@ -13,7 +13,8 @@ TILE_RTL := $(call rtl_files,ppr_tile)
 CLUSTER_RTL := $(call rtl_files,ppr_cluster)
 TILE_VIEWS := $(BUILD)/ppr_tile/ppr_tile.lef $(BUILD)/ppr_tile/ppr_tile_SS.lib $(BUILD)/ppr_tile/ppr_tile_TT.lib $(BUILD)/ppr_tile/ppr_tile_FF.lib
 
-.PHONY: all ppr_tile ppr_cluster ci signoff clean check-floorplan test-check-floorplan test-cluster-chains \
+.PHONY: all ppr_tile ppr_cluster ci signoff clean check-floorplan check-floorplan-ppr_tile check-floorplan-ppr_cluster \
+  test-check-floorplan test-cluster-chains \
   ppr_tile-synth ppr_tile-floorplan ppr_tile-place ppr_tile-views \
   ppr_cluster-synth ppr_cluster-floorplan ppr_cluster-place \
   ppr_tile-cts ppr_tile-global-route ppr_tile-route ppr_tile-final \
@@ -22,7 +23,7 @@ TILE_VIEWS := $(BUILD)/ppr_tile/ppr_tile.lef $(BUILD)/ppr_tile/ppr_tile_SS.lib $
 all: ppr_tile ppr_cluster
 ppr_tile: ppr_tile-final ppr_tile-views
 ppr_cluster: ppr_cluster-final
-ci: ppr_tile-place check-floorplan
+ci: ppr_tile-place check-floorplan-ppr_tile
 
 # Stage keys. A stage's .md5 file holds the sums of the files that its
 # rule names and of every Tcl file that its script and constraints read
@@ -188,20 +189,23 @@ $(eval $(call back_end,ppr_tile,,,))
 $(eval $(call back_end,ppr_cluster,$(TILE_VIEWS),$(BUILD)/ppr_tile/ppr_tile.lef,$(BUILD)/ppr_tile/final.gds))
 $(BUILD)/ppr_cluster/final.md5: $(BUILD)/ppr_tile/final.gds
 
-# floorplan check, and its demonstration on a bad input
-check-floorplan: $(BUILD)/ppr_tile/3_place.odb
+# floorplan check, and its demonstration on a bad input. The cluster's
+# check can't run before the cluster is placed, and then fails; CI, which
+# places the tile only, runs the tile's check and cases.
+check-floorplan: check-floorplan-ppr_tile check-floorplan-ppr_cluster
+check-floorplan-ppr_tile: $(BUILD)/ppr_tile/3_place.odb
 	LEVEL=ppr_tile $(OPENROAD) scripts/check_floorplan.tcl
-	if [ -f $(BUILD)/ppr_cluster/3_place.odb ]; then LEVEL=ppr_cluster $(OPENROAD) scripts/check_floorplan.tcl; \
-	else echo "NOT RUN: ppr_cluster is not placed, so its floorplan check was not run"; fi
+check-floorplan-ppr_cluster:
+	@[ -f $(BUILD)/ppr_cluster/3_place.odb ] || { echo "FAIL: $(BUILD)/ppr_cluster/3_place.odb is missing, so the cluster's floorplan check can't run"; exit 1; }
+	LEVEL=ppr_cluster $(OPENROAD) scripts/check_floorplan.tcl
 
+# The tile's bad floorplans; the cluster's bad chains are test-cluster-chains.
 test-check-floorplan: $(BUILD)/ppr_tile/3_place.odb
 	for case in tests/cases/floorplan_*.tcl; do \
 	  if LEVEL=ppr_tile SETTINGS=$$case $(OPENROAD) scripts/check_floorplan.tcl; then \
 	    echo "$$case: the check passed a bad input"; exit 1; \
 	  else echo "$$case: failed as expected"; fi; \
 	done
-	if [ -f $(BUILD)/ppr_cluster/3_place.odb ]; then $(MAKE) test-cluster-chains; \
-	else echo "NOT RUN: ppr_cluster is not placed, so its chain cases were not run"; fi
 
 # Each cluster case edits the placed cluster into a bad database, which the
 # check must fail with the line that the case's "Expected:" comment gives.
@@ -398,6 +402,7 @@ test-reset-xsim:
 signoff: all
 	status=0; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) test-cluster-chains || status=1; \
 	$(MAKE) signoff-ppr_tile || status=1; \
 	$(MAKE) signoff-ppr_cluster || status=1; \
 	$(MAKE) -k scan-shift reset-xsim analysis || status=1; \

@@ -147,7 +147,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Only `SIGNOFF PASS` from
     make ppr_tile-place         # tile: synthesis, floorplan, placement
     make ppr_tile               # tile to GDS, and its views for the cluster
     make ppr_cluster            # cluster to GDS on the tile's views
-    make check-floorplan        # floorplan and scan targets
+    make check-floorplan        # floorplan and scan targets at both levels (fails
+                                # if the cluster is not placed)
     make signoff                # both levels from the sources, signoff run on
                                 # each, then the project's own checks
     make ir-table RUN=NNN       # per-instance IR table and drop map from sign-off
