@@ -106,7 +106,7 @@ foreach bterm [$block getBTerms] {
 
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x 0 -halo_width_y 0
+  -halo_width_x 0 -halo_width_y $tile_row_halo
 
 # scan flops
 set swapped [swap_scan_flops]
@@ -407,6 +407,11 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset 2.0
+# Two more M7 straps per net for the south strip, cut back to it below
+foreach {phase first} {6 POWER 3 GROUND} {
+  add_pdn_stripe -grid top -layer M7 -width $strip_m7_width -spacing [expr {$m7_pitch / 2 - $strip_m7_width}] \
+    -pitch $m7_pitch -offset [expr {2.0 + $m7_pitch / $phase}] -starts_with $first
+}
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$top_strap_pitch / 2 - $m8_width}] -pitch $top_strap_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$top_strap_pitch / 2 - $m9_width}] -pitch $top_strap_pitch -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
@@ -518,6 +523,41 @@ foreach inst [$block getInsts] {
   odb::dbObstruction_create $block [$tech findLayer M7] $x1 [$box yMin] [expr {$x1 + $keepout}] [$box yMax]
 }
 puts "Tile strips closed: $strip_boxes"
+
+# The south strip's straps end at the lower tiles' edge, and every shape
+# on them above it goes, except in the east margin, whose VSS rails have
+# no other strap.
+set strip_top ""
+set east_limit ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {$strip_top eq "" || [$box yMin] < $strip_top} { set strip_top [$box yMin] }
+  if {$east_limit eq "" || [$box xMax] > $east_limit} { set east_limit [$box xMax] }
+}
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set strip_width [expr {round($strip_m7_width * $dbu)}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set spans {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7 || [$box getDX] != $strip_width} continue
+      if {[$box xMax] <= $east_limit} { lappend spans [list [$box xMin] [$box xMax]] }
+    }
+    foreach box [$swire getWires] {
+      if {[$box getDX] >= 1000} continue
+      foreach span $spans {
+        lassign $span x1 x2
+        if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $strip_top} continue
+        if {![$box isVia] && [$box getTechLayer] eq $m7} {
+          odb::dbSBox_create $swire $m7 [$box xMin] [$box yMin] [$box xMax] $strip_top [$box getWireShapeType]
+        }
+        odb::dbSBox_destroy $box
+        break
+      }
+    }
+  }
+}
 
 # Bumps: on a 50 um grid from (25, 25) um, VDD where i + j is even. Each
 # feeds its own net's M9 straps where they pass fully under its pad, so

@@ -20,6 +20,12 @@ set clock_layer M5
 # rows
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+# The south strip's top rail lies on the lower tiles' edge, where pdngen
+# can't put via stacks, so its row hung on a rail fed from far away (VSS
+# 20.5 mV there against 12.8 mV one row below, run 014). Rows that end
+# within 0.1 um of a tile's upper or lower edge are left out, which takes
+# that row and the one under each upper tile.
+set tile_row_halo 0.1
 
 # Power grid. Each 20 um bump pad must cover at least two straps of its
 # own net on M9. The strips' current reaches them sideways over M8 from
@@ -35,6 +41,11 @@ set m7_pitch 8.64
 set m8_width 2.0
 set m9_width 2.0
 set top_strap_pitch 6.0
+# The south strip's drivers drew up to 0.22 mA from one 8.64 um rail
+# segment between M7 straps (VSS 18.4 mV halfway along it, run 014). Two
+# more straps a net in the strip leave 2.88 um between a net's straps
+# there (VSS 11.7 mV, VDD 9.4 mV on run 014's placement).
+set strip_m7_width 0.288
 
 # Pin exits at the tiles' edges, kept clear of the grid's via stacks
 # (flow/cluster_floorplan.tcl): depth out from the edge and half width
