@@ -53,11 +53,12 @@ global_route -start_incremental {*}$global_route_options
 if {$global_route_repair} {
   set crossings [release_crossings]
   repair_design
-  # Buffer removal stays off here. The router merges the two nets of a
-  # removed buffer in its incremental mode, and after one such removal
-  # the usage of an edge that only the merged net crossed fell below
-  # zero (65535), which stopped the repair (GRT-0228, run 016).
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal
+  # Buffer removal stays off at the top (global_route_buffer_removal).
+  # The router merges the two nets of a removed buffer in its incremental
+  # mode, and after one such removal the usage of an edge that only the
+  # merged net crossed fell below zero (65535), which stopped the repair
+  # (GRT-0228, run 016). The tile keeps it, as in its signed-off run 014.
+  repair_timing -setup -setup_margin 0 {*}[expr {$global_route_buffer_removal ? {} : {-skip_buffer_removal}}]
   unset_dont_use $hold_cells
   repair_hold $hold_margin $hold_buffer_percent
   set_dont_use $hold_cells

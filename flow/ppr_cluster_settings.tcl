@@ -92,6 +92,9 @@ set global_route_options -allow_congestion
 # average wire (run 011's placement used M7's and left the global route
 # 1,072 slew pins to repair).
 set global_route_repair 1
+# no buffer removal in the repair at global route (GRT-0228, run 016;
+# flow/global_route.tcl)
+set global_route_buffer_removal 0
 # The long nets that repair sees run in the strips and channels on M2 to
 # M6 (the crossings over the tiles are left alone), not on M7, on which
 # they were estimated before. On the 153 nets of the routed top's 40

@@ -40,6 +40,8 @@ set layer_adjustment 0.25
 set layer_adjustments {M2 0.35 M3 0.30 M4 0.25 M5 0.20 M6 0.20}
 set global_route_spare_layer ""
 set global_route_repair 1
+# repair_timing may remove buffers at global route (flow/global_route.tcl)
+set global_route_buffer_removal 1
 set congestion_iterations 100
 set global_route_options {}
 set signal_wire_layer ""
