@@ -52,7 +52,7 @@ if {!$global_route_repair} {
 global_route -start_incremental {*}$global_route_options
 if {$global_route_repair} {
   set crossings [release_crossings]
-  repair_design
+  repair_design -slew_margin $global_route_slew_margin -cap_margin $global_route_cap_margin
   # Buffer removal stays off at the top (global_route_buffer_removal).
   # The router merges the two nets of a removed buffer in its incremental
   # mode, and after one such removal the usage of an edge that only the

@@ -95,6 +95,18 @@ set global_route_repair 1
 # no buffer removal in the repair at global route (GRT-0228, run 016;
 # flow/global_route.tcl)
 set global_route_buffer_removal 0
+# Repair at global route works to a slew limit 45% under the kit's and
+# a capacitance limit 10% under it. Run 015 came out of routing with 84
+# slew pins over 320 ps at SS, on 47 nets that the repair had left
+# because the estimate read them under the limit. On the routed netlist
+# their extracted slew was 1.48 times the estimate at the median and
+# 1.83 times at the 90th percentile, which gives the margin (1 - 1/1.83).
+# The worst are reply register outputs that run 130 to 150 um on M7 over
+# the lower tiles, beside the crossings, at 0.20 to 0.27 fF/um extracted
+# against the estimate's 0.147 fF/um. The one capacitance pin (_17157_/Y
+# at FF) was estimated 0.2% under its limit and extracted 0.9% over it.
+set global_route_slew_margin 45
+set global_route_cap_margin 10
 # The long nets that repair sees run in the strips and channels on M2 to
 # M6 (the crossings over the tiles are left alone), not on M7, on which
 # they were estimated before. On the 153 nets of the routed top's 40

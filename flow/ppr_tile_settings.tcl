@@ -42,6 +42,9 @@ set global_route_spare_layer ""
 set global_route_repair 1
 # repair_timing may remove buffers at global route (flow/global_route.tcl)
 set global_route_buffer_removal 1
+# no slew or capacitance margin in that repair, as in run 014
+set global_route_slew_margin 0
+set global_route_cap_margin 0
 set congestion_iterations 100
 set global_route_options {}
 set signal_wire_layer ""
