@@ -11,9 +11,11 @@
 # 4 at the east margin) in which its branch taps the spine.
 proc clock_branch_of {inst west_limit lower upper pitch {pin_x 0}} {
   if {[[$inst getMaster] isBlock]} { return tiles_ch[expr {round(($pin_x - $west_limit) / double($pitch))}] }
-  if {[dict exists $::clock_port_registers [$inst getName]]} { return ports }
   lassign [$inst getLocation] x y
-  if {$x < $west_limit} { return west }
+  if {$x < $west_limit} {
+    if {[dict exists $::clock_port_registers [$inst getName]]} { return ports }
+    return west
+  }
   if {$y < $lower} { return south }
   if {$y > $upper} { return north }
   return channels[expr {int(($x - $west_limit + $pitch / 2) / $pitch)}]
@@ -42,9 +44,16 @@ proc split_clock_branches {root_master} {
   }
   set pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
 
-  # The configuration port registers, beside their pins, get a branch of
-  # their own, so that they all see nearly the same clock.
-  set ::clock_port_registers [port_registers cfg_*]
+  # The registers of the west edge's ports get a branch of their own, so
+  # that they all see nearly the same clock. That is every register on a
+  # path of a configuration or scan output port, through any logic, as
+  # sign-off counts them. With only those within two gates of the ports,
+  # the unit's ready and pending flops and the scan chains' last flops
+  # stayed on the west strip's branch, 42 ps after the port registers'
+  # mean once routed (28 registers over the limit, run 015). The few in
+  # the channels (two chain ends and the unit's reset flop) keep their
+  # channel's branch.
+  set ::clock_port_registers [port_path_registers {cfg_* scan_out*}]
   set sinks {}
   set ::clock_branch_sinks {}
   foreach iterm [$clock getITerms] {
@@ -113,6 +122,45 @@ proc split_clock_branches {root_master} {
     lappend nets clk_$branch
   }
   return $nets
+}
+
+# Registers on a path of the ports that match the patterns, through any
+# combinational cells: from an input to a register's data pins, and from
+# a register's outputs to an output. Scan inputs and the tiles end a path.
+proc port_path_registers {patterns} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { set matched 1 }
+    }
+    if {!$matched || [$bterm getNet] eq "NULL"} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set pending [list [$bterm getNet]]
+    set seen {}
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$input != [$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [[$iterm getMTerm] getName] in {SI SE}} continue
+        if {[$master isSequential]} {
+          dict set registers [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq "NULL" || [$other getNet] eq $net} continue
+          if {$input ? [$other isOutputSignal] : [$other isInputSignal]} { lappend pending [$other getNet] }
+        }
+      }
+    }
+  }
+  return $registers
 }
 
 # A clock buffer placed at (x, y) and fed from the given net; returns its

@@ -44,8 +44,14 @@ set top_strap_pitch 6.0
 # The south strip's drivers drew up to 0.22 mA from one 8.64 um rail
 # segment between M7 straps (VSS 18.4 mV halfway along it, run 014). Two
 # more straps a net in the strip leave 2.88 um between a net's straps
-# there (VSS 11.7 mV, VDD 9.4 mV on run 014's placement).
-set strip_m7_width 0.288
+# there (VSS 11.7 mV, VDD 9.4 mV on run 014's placement, at 0.288 um).
+# They are 0.16 um wide (the kit's next width under 0.288): at 0.288 they
+# took 5.5 of the 135 M7 tracks in each 8.64 um apiece in the strip, where
+# the upper tiles' ingress crossings climb to M7, and the global route had
+# 5 overflow on M6 in two gcells just inside tile 0, where two crossings
+# to tile 1 stepped sideways onto the tile (run 019). At 0.16 um each
+# takes 3.5 tracks; a strap's own drop is a small share of the rails'.
+set strip_m7_width 0.16
 
 # Pin exits at the tiles' edges, kept clear of the grid's via stacks
 # (flow/cluster_floorplan.tcl): depth out from the edge and half width
