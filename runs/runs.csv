@@ -85,3 +85,7 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 018,working tree after 1e730c8,ppr_cluster,clock tree,24,-188.4,-5160.5,3.0,,,30213,131009,0.804,
 018,working tree after 1e730c8,ppr_cluster,global route,24,-126.9,-4696.1,-20.0,0,,30222,131010,0.804,first pass 760 mm and no overflow; tile pins 272.0 to 282.1 ps by estimate (run 015: 254.4 to 264.9)
 018,working tree after 1e730c8,ppr_cluster,global route repaired,24,-13.3,-13.3,-1.7,,,30826,131098,0.805,stopped here when the session's time ran out; not routed
+019,2583960,ppr_cluster,placement,24,-190.5,-962.9,37.8,,,24872,130348,0.800,rows on the tiles' edges left out (tapcell halo 0.1 um); two more M7 straps a net (0.288 um) in the south strip; worst path the reset fan-out to tile_rst_n[6]
+019,2583960,ppr_cluster,clock tree,24,-264.3,-10822.7,4.6,,,30490,131052,0.804,
+019,2583960,ppr_cluster,global route,24,-126.1,-7580.3,-17.2,5,,30500,131053,0.804,first pass 780 mm; 5 overflow on M6 in two gcells just inside tile 0's south edge (crossings tile_ing_data[821] and [854] to tile 1 stepping sideways onto the tile)
+019,2583960,ppr_cluster,global route repaired,24,2.9,0.0,-2.3,,,31082,131140,0.805,the incremental pass again ended with congestion (GRT-0115); not routed: the strip straps were narrowed for run 020
