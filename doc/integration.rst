@@ -10,21 +10,42 @@ provides at its boundary. Port behaviour is in *Header pre-parser
 cluster: interface*, and the design in *Header pre-parser cluster:
 specification*.
 
-The cluster has not signed off yet. Its latest routed and signed-off
-database is run 011's. Run 012 rebuilt it with a new clock tree, a
-pipelined reply merge and a denser grid, and stopped at global route.
-Every measured figure below names its run, and those that the routed
-run will replace are marked as not final.
+The cluster is not signed off. The tile signed off in run 014 (SIGNOFF
+PASS with 27 checks), and every cluster figure below is taken with that
+tile. The latest routed top is run 015's. Sign-off ran on its ECO
+database with the placement, routing, power, IR and timing checks only,
+and it still misses hold, port skew, slew, routing and the top's drop
+(see Open misses).
+Since run 015 the flow has changed in ways that will move these figures:
+
+* After detailed routing the clock branches are trimmed to the tiles'
+  port registers, and the trunk nets keep the layers' own width (run
+  018).
+* The tiles' pin exits are kept clear of the grid, each tile's open
+  strip is closed on M1 to M6, and M7 is closed 0.45 um inside each
+  configuration edge (run 018).
+* The south strip has two more M7 straps a net, and the rows on the
+  tiles' edges are left out (run 019, with the straps narrowed to
+  0.16 um after it).
+* Every register on a path of a configuration or scan output port, west
+  of the tiles, takes the ports branch of the clock, and the repair at
+  global route works to a slew limit 45% under the kit's and a
+  capacitance limit 10% under it (after run 019).
+
+Runs 018 and 019 stopped at the repair at global route, and no later run
+is recorded, so none of these changes has been routed or signed off.
+Every figure below names its run, and a figure of run 015 is of the
+flow before these changes.
 
 Pin map
 -------
 
 The pins stand on the south, north and west edges, and the east edge
 has none. There are 5,113 signal pins, counted by edge and layer on run
-011's routed database. The floorplan script places them from the tile
-positions, which run 012 kept, so its floorplan has the same pins in the
-same places. Positions are pin centres in um from the die's lower-left
-corner.
+015's routed database: 4,177 on the south edge, 784 on the north edge
+and 152 on the west edge. The floorplan places them from the tile
+positions, and no change since run 015 moves them. Positions are pin
+centres in um from the die's lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -184,111 +205,180 @@ clock arrival itself and that the cluster's outputs do not change before
 it. The configuration budget of 415 ps holds both ways, because those
 wires cross the die in both directions.
 
-The latest port slacks are from run 011's sign-off, in mode func, on a
-top that was never repaired at global route. They are not final.
+The slacks below are from run 015's sign-off, in mode func, taken for
+each group of ports from sign-off's endpoint tables. The tile is read
+through its timing model. The hold misses on the configuration inputs
+and on two scan inputs are open (see Open misses).
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - worst setup at SS
-     - worst hold (at FF)
+     - worst hold at SS
+     - at TT
+     - at FF
    * - ``ingP_*``
-     - +115.1 ps
-     - +20.3 ps
+     - +109.7 ps
+     - +39.0 ps
+     - +26.8 ps
+     - +12.0 ps
    * - ``descP_*``
-     - +264.1 ps
-     - +47.3 ps
-   * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_in_last``
-     - +22.1 ps
-     - -58.3 ps (``cfg_in_valid``)
+     - +273.1 ps
+     - +74.2 ps
+     - +39.7 ps
+     - +25.1 ps
+   * - ``cfg_in_valid``
+     - +31.9 ps
+     - -4.0 ps
+     - -13.1 ps
+     - -25.7 ps
+   * - ``cfg_in_data``
+     - +88.9 ps
+     - +10.2 ps
+     - -10.9 ps
+     - -25.2 ps
+   * - ``cfg_in_last``
+     - +135.4 ps
+     - +36.5 ps
+     - +11.9 ps
+     - -8.9 ps
    * - ``cfg_out_ready``
-     - -7.1 ps
-     - -21.9 ps
+     - +48.4 ps
+     - -2.3 ps
+     - -16.0 ps
+     - -31.4 ps
    * - ``cfg_in_ready``
-     - -45.7 ps
-     - +120.5 ps
+     - +44.5 ps
+     - +184.6 ps
+     - +138.4 ps
+     - +118.1 ps
    * - ``cfg_out_valid``, ``cfg_out_data``, ``cfg_out_last``
-     - -121.0 ps
-     - +89.3 ps
+     - +34.1 ps
+     - +146.2 ps
+     - +105.2 ps
+     - +86.0 ps
    * - ``scan_in``
-     - -307.5 ps
-     - -69.0 ps
+     - +195.7 ps
+     - +20.7 ps
+     - +10.3 ps
+     - -1.7 ps
    * - ``scan_out``
-     - +44.3 ps
-     - +122.0 ps
+     - +156.8 ps
+     - +187.5 ps
+     - +133.6 ps
+     - +107.4 ps
+   * - ``rst_n``
+     - +701.6 ps against its bound
+     - no hold check
+     -
+     -
 
-In mode shift every port had at least 5.19 ns of setup slack in that
-run, and the hold figures are those of func.
+In mode shift every port had at least 5.61 ns of setup slack in that
+run, and the hold figures are those of func. Note that the repair's new
+slew margin and the clock changes since run 015 have not been timed at
+the ports.
 
 Clock
 -----
 
 There is one clock, ``clk``, in both modes. It enters on M5 at the
-middle of the south edge. The top's tree runs up the central side
-channel to the die's centre, then along the channel between the rows and
-up and down the side channels to a leaf buffer beside each tile's clock
-pin, and out to the strips. Each tile has its own tree from its pin. The
-limit is 595 ps of insertion from the cluster's pin to any flop, with
-skew within 100 ps. We planned 270 ps to a tile's pin and 290 ps inside
-the tile.
+middle of the south edge. The top's tree is our own and follows the
+specification, section Clock tree. A root buffer at the pin drives the
+south strip's branch and a trunk up the central side channel to the
+die's centre. A spine runs from there along the channel between the
+rows, with a repeater one column pitch to each side, and a tap in each
+side channel feeds a leaf buffer beside each tile pin that faces it.
+The north, west and channel branches hang on the centre, with a
+repeater half way to any branch more than 150 um away, and the
+configuration and scan output port registers in the west strip have a
+branch of their own. The trunk, the spine and the tile branches run on
+M6 and M7 with double spacing. Each tile has its own tree from its pin.
 
-None of the figures below is final. Run 011's top had the old tree, and
-run 012's new tree has been measured only on estimated and global-route
-wires. The final insertion and skew come from ``make clock-insertion``
-on the routed and signed-off cluster of a later run.
+The limit is 595 ps of insertion from the cluster's pin to any flop,
+with skew within 100 ps. We planned 270 ps to a tile's pin and 290 ps
+inside the tile. Every branch is balanced to the tiles' port registers,
+counting a tile branch as its pin latency plus the tile's own insertion
+(262.6 ps at SS in the timing model of run 014's tile). The flow adds
+delay buffers ahead of each branch root after the tree on estimated
+wires and again after global routing. Since run 018 it also trims after
+detailed routing: an early branch gets its delay buffers swapped to the
+LVT flavour until it is within 8 ps of the tiles' port registers, and a
+late branch loses delay buffers at its root's end in the patch stage.
+Run 015 had only the first two steps.
+
+The figures are from the project's clock insertion check on the
+sign-off netlists and parasitics of run 015's top and run 014's tile,
+with nominal latencies (no derating).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit or plan
-     - latest
-     - run
-   * - cluster pin to a tile's pin, SS
+     - SS
+     - TT
+     - FF
+   * - cluster pin to a tile's pin, worst
      - 270 ps (plan)
-     - 504.1 ps worst (``u_tile3``)
-     - 011, routed
-   * - tile pin to its flops, SS
+     - 277.2 ps
+     - 230.1 ps
+     - 204.8 ps
+   * - spread of the eight tile pins
+     - 30 ps (plan)
+     - 40.5 ps
+     - 41.8 ps
+     - 42.0 ps
+   * - tile pin to its latest flop
      - 290 ps (plan)
-     - 255.4 ps mean, skew 45.5 ps
-     - 012 tile sign-off
-   * - cluster pin to any flop, SS
+     - 267.1 ps
+     - 215.0 ps
+     - 188.3 ps
+   * - cluster pin to any flop
      - 595 ps
-     - 771.9 ps
-     - 011, routed
-   * - skew over all flops, SS
+     - 557.4 ps
+     - 452.3 ps
+     - 396.7 ps
+   * - skew over all flops
      - 100 ps
-     - 257.5 ps
-     - 011, routed
+     - 123.2 ps
+     - 109.1 ps
+     - 101.5 ps
    * - strip flop to its tile's port register
      - 20 ps
-     - 218.5 ps
-     - 011, routed
-   * - mean arrival at the top's flops
-     -
-     - 546 ps at SS, 435 ps at TT, 376 ps at FF
-     - 011 sign-off
-   * - cluster pin to every flop, estimated wires
-     -
-     - 518.7 ps
-     - 012, clock tree
-   * - cluster pin to tile pins after rebalancing
-     - 270 ps (plan)
-     - 264 to 294 ps
-     - 012, global route
+     - 72.0 ps
+     - 74.3 ps
+     - 76.4 ps
+
+The late tile pins are those of the outer tiles (``u_tile0`` 275.7 ps
+and ``u_tile7`` 277.2 ps at SS), the inner ones reading 236.7 to
+253.5 ps. The tile's own sign-off (run 014) puts its flops at a mean of
+256.8 ps from its pin at SS, with a skew of 54.7 ps. Run 015's branches
+were balanced on global-route wires and came apart once routed. By the
+flow's own timer at SS the west strip's flops sat at 567.8 ps, the
+south strip's at 498.9 ps and the north strip's at 479.6 ps, against
+532.4 ps at the tiles' port registers. The trim, tried on that routed
+database in run 018's work, brought the south strip to 526.5 ps and the north to
+507.3 ps by the same timer, but the patch that followed it crashed in
+the router, so no signed-off database has the trim. Run 018's estimate
+at global route, with single-width trunks, puts the tile pins at 272.0
+to 282.1 ps, over the plan.
 
 The MAC and the traffic manager balance to the cluster's mean register
 arrival, because the port budgets count from it. The chip's tree should
 therefore deliver the clock edge to the MAC's launching registers and
 the traffic manager's capturing registers at the same time as to the
-cluster's registers, which is the cluster's insertion delay after the
-edge reaches ``clk``. Sign-off holds every port register within 41.7 ps
-(5% of the period) of that mean at every corner. Any offset between the
-chip's arrival at the MAC or the traffic manager and the cluster's mean
-comes off the budgets above, and must be covered for hold on their side,
-since the cluster's least delays are 0 ps. Run 011's sign-off found
-configuration input registers up to 56.4 ps from the mean (at FF).
+cluster's port registers, which is that mean after the edge reaches
+``clk``. In run 015's sign-off the mean was 480.9 ps at SS, 380.5 ps at
+TT and 327.0 ps at FF. Sign-off holds every port register within
+41.7 ps (5% of the period) of that mean at every corner. Run 015 had 28
+of its 4,790 port registers outside it, all in the west strip, up to
+57.6 ps late at SS (``u_cfg.counter[101]``). The current flow
+puts those registers on the ports branch, which has not been measured.
+Any offset between the chip's arrival at the MAC or the traffic manager
+and the cluster's mean comes off the budgets above, and must be covered
+for hold on their side, since the cluster's least delays are 0 ps. The
+clock-pin slew at TT was 49.8 ps against 60 ps (run 015 sign-off).
 
 Reset
 -----
@@ -328,6 +418,12 @@ that was cut by the reset are not resent. Every register of the tiles is
 zero after a reset, so the CPU programs the cluster again before it
 relies on a class.
 
+Sign-off bounds the wire from ``rst_n`` to the synchronizer's first
+stage to one period, and run 015 met the bound by 701.6 ps at SS. The
+project's four-state reset simulation, in which no control output may
+be unknown after reset, passes on run 014's top netlist with the
+tile's.
+
 Configuration link
 ------------------
 
@@ -346,22 +442,24 @@ without compression. Chain c = 2t + h enters tile t straight from
 of the top's own flops and ends at ``scan_out[c]`` on the west edge. No
 chain ends on the synchronizer's first stage.
 
-The lengths are from the scan shift simulation of run 011's final
-netlist: 5,232 to 5,235 flops a chain (4,846 or 4,847 of the tile's and
-386 to 388 of the top's), 83,732 in all. Chains 5, 8, 9 and 11 to 15
-invert in that netlist, since the scan flops shift through QN, so the
-test program takes each chain's polarity from the handed-off netlist.
-Run 012's top has 6,576 flops against 6,188, or 411 a chain at its
-floorplan, and its chains have not been simulated.
+The lengths are from the scan shift simulation of run 014's netlists,
+84,120 flops in all: 5,256 to 5,259 flops a chain, of which 4,846 or
+4,847 are the tile's and 410 to 412 the top's. Chains 2, 4, 6, 8, 10, 12,
+14 and 15 invert in that netlist, since the scan flops shift through
+QN, so the test program takes each chain's polarity from the handed-off
+netlist. Run 015's netlist has the same 6,576 flops in the top, and its
+chains have not been simulated.
 
 In mode shift ``scan_en`` is 1 and ``clk`` runs at 10 ns (100 MHz), and
 every port has 4,000 ps outside. A full load of the longest chain is
-5,235 cycles (run 011), or 52.4 us. The clock gates take ``scan_en`` on
+5,259 cycles (run 014), or 52.6 us. The clock gates take ``scan_en`` on
 their test enable, so every flop shifts. Sign-off holds ``scan_en``
 constant in each mode, and the flow times its fan-out over 12 functional
 periods (10 ns), so it must settle at least one shift period before the
 edge that uses it. After a shift the cluster must be reset before
-functional use.
+functional use. Note that ``scan_in[1]`` and ``scan_in[15]`` miss hold
+at FF at the scan inputs of ``u_tile0`` and ``u_tile7`` in run 015's
+sign-off (see Port timing).
 
 Power
 -----
@@ -371,20 +469,45 @@ The supply comes only from the bump array over the block. The nets are
 um to 525 um by 6 rows from y = 25 um to 275 um, 66 in all. Bump (i, j)
 at (25 + 50i, 25 + 50j) um is VDD when i + j is even and VSS otherwise,
 33 of each. Each bump's 20 um pad feeds its own net's M9 straps where
-they pass wholly under it. In run 012's grid that is three straps a pad,
-198 feed points, which the block's supply pins and the sign-off
-configuration list. Run 011's database, with narrower straps, had 147.
+they pass wholly under it. That is three straps a pad and 198 feed
+points (99 a net) in run 015's database, which the block's supply pins
+and the sign-off configuration list.
 
-The grid is M9 vertical and M8 horizontal straps, 2.0 um wide with VDD
-and VSS alternating every 3 um, and M7 straps of 0.544 um every 8.64 um
-down to the cells' rails and the tiles' M6 straps.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - where
+   * - M1, M2
+     - the cells' rails, 0.018 um, VDD and VSS on alternate row edges
+     - every row of the strips and channels
+   * - M7
+     - vertical, 0.544 um, VDD and VSS alternating every 4.32 um
+     - the whole die, joined to the tiles' M6 straps
+   * - M7
+     - two more a net, 0.16 um, 2.88 um between a net's straps
+     - the south strip, ending at the lower tiles' edge, and the east
+       margin over its full height
+   * - M8
+     - horizontal, 2.0 um, VDD and VSS alternating every 3 um
+     - the whole die
+   * - M9
+     - vertical, 2.0 um, VDD and VSS alternating every 3 um
+     - the whole die, under the bump pads
+
+Rows are left out where they come within 0.1 um of a tile's lower or
+upper edge, so the south strip's top row, whose VSS rail lies on the
+lower tiles' edge, holds no cells under the tiles. The extra M7 straps and the empty rows came in
+with run 019 (whose straps were 0.288 um), after run 015's sign-off.
 
 Power is measured by sign-off at TT on the testbench's sustained run,
 which is the peak load: every port at one 65-byte frame every two cycles
 with the deepest header stacks. The figure is the mean over the run's
 traffic window of 1,009 ns, and so the average power of the peak load.
 No idle or typical-traffic workload has been run, so there is no average
-for normal traffic, and no cycle-by-cycle peak was taken.
+for normal traffic, and no cycle-by-cycle peak was taken. Glitch power
+is left out, because the activity comes from a run without cell delays.
 
 .. list-table::
    :header-rows: 1
@@ -395,35 +518,41 @@ for normal traffic, and no cycle-by-cycle peak was taken.
      - of which leakage
      - run
    * - one tile
-     - 23.75 mW
-     - 3.93 mW
+     - 23.76 mW
+     - 3.95 mW
      - 0.17 mW
-     - 012 tile sign-off
+     - 014 tile sign-off
    * - the top's own logic
-     - 47.2 mW
+     - 43.7 mW
      - 12.2 mW
-     - 0.07 mW
-     - 011 sign-off
+     - 0.08 mW
+     - 015 sign-off
    * - cluster, eight tiles and the top
-     - about 237 mW
+     - 233.8 mW
      -
      - about 1.5 mW
-     - sum of the two
+     - 015 sign-off
 
-The top's figure is not final, since run 012's top has a new tree and
-388 more flops. Note that the cluster's sign-off configuration still
-gives each tile run 011's 22.87 mW, not run 012's 23.75 mW. The grid is
-designed for 1.25 times the peak, about 296 mW.
+In the cluster's sign-off each tile counts at the 23.76 mW of its own
+sign-off, which the cluster's sign-off configuration gives it, so the
+cluster's figure and its drop are estimates as to the tiles' part. The
+grid is designed for 1.25 times the peak, about 292 mW.
 
 The drop limit is 3% of the supply on each rail at 1.25 times peak
 power, in every tile instance, shared as 0.6% in the tile and 1.8% in
-the top at the workload's own power. The tile of run 012 drops 0.53%
-(3.71 mV) at its 23.75 mW. The latest drop for each instance at its own
-position is from the project's per-instance solve on run 011's
-databases of both levels, with each tile drawing 22.87 mW, since
-sign-off's own drop map of that run had no tile current. It is in % of
-the typical 0.7 V at 1.25 times peak, and it is not final: run 012's
-wider M8 and M9 straps have not been routed or measured.
+the top at the workload's own power. The tile drops 0.537% (3.76 mV) on
+VDD and 0.503% (3.52 mV) on VSS at 23.76 mW (run 014 tile sign-off).
+The top's own worst points lie in the south strip, outside every tile,
+at 2.11% on VDD and 6.0% on VSS (run 015 sign-off). The VSS figure, 42
+mV, is at a clock buffer in the south strip's top row under tile 0,
+where the current flow places no cells.
+
+The drop for each instance at its own position is from the project's
+per-instance analysis of run 015's drop map. It adds the top's worst
+drop under the instance's supply pins to the tile's own worst drop and
+scales the sum to 1.25 times peak power. The method is in *Per-instance
+IR drop*, section How the figures are taken. Figures are in % of the
+typical 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -432,32 +561,37 @@ wider M8 and M9 straps have not been routed or measured.
      - VDD
      - VSS
    * - ``u_tile0``
-     - 3.10%
-     - 2.46%
+     - 1.83% (12.83 mV)
+     - 1.62% (11.33 mV)
    * - ``u_tile1``
-     - 2.47%
-     - 2.26%
+     - 1.69% (11.85 mV)
+     - 1.57% (10.98 mV)
    * - ``u_tile2``
-     - 2.96%
-     - 2.45%
+     - 1.60% (11.21 mV)
+     - 1.69% (11.81 mV)
    * - ``u_tile3``
-     - 2.45%
-     - 2.08%
+     - 1.64% (11.48 mV)
+     - 1.56% (10.92 mV)
    * - ``u_tile4``
-     - 3.17%
-     - 2.41%
+     - 1.81% (12.65 mV)
+     - 1.50% (10.50 mV)
    * - ``u_tile5``
-     - 2.15%
-     - 2.27%
+     - 1.52% (10.66 mV)
+     - 1.52% (10.63 mV)
    * - ``u_tile6``
-     - 3.35%
-     - 3.07%
+     - 1.70% (11.89 mV)
+     - 2.00% (14.01 mV)
    * - ``u_tile7``
-     - 2.82%
-     - 2.44%
+     - 1.70% (11.90 mV)
+     - 1.71% (11.99 mV)
 
-The worst instance is ``u_tile6``, in the south-east corner, and four
-figures are over the limit.
+Every instance is within the limit on both rails. The worst is
+``u_tile6`` on VSS, in the south-east corner, 63.4 um from its nearest
+VSS feed point. These figures are of run 015's grid, which had neither
+the south strip's extra straps nor the empty rows. With both (at 0.288
+um straps) the grid rebuilt on run 014's placement gave the top a worst
+of 9.4 mV on VDD and 11.7 mV on VSS in sign-off's checks. The current 0.16 um
+straps and the per-instance drop on them have not been measured.
 
 Routing layers
 --------------
@@ -465,10 +599,43 @@ Routing layers
 The top routes signals on M2 to M7, and M1 is used only inside cells. M7
 carries the crossings over the tiles (each upper tile's ingress over its
 lower tile, each lower tile's descriptors over its upper tile) beside
-its power straps, and the clock trunk and spine run on M6 and M7. The
-tiles route on M2 to M6. M8 and M9 carry only the grid. Run 011's routed
-top has 131 mm of wire on M2, 223 mm on M3, 169 mm on M4, 136 mm on M5,
-55 mm on M6 and 133 mm on M7, and none on M8 or M9.
+its power straps, and the clock's trunk, spine and tile branches run on
+M6 and M7. The tiles route on M2 to M6 and use no M7. M8 and M9 carry
+only the grid. Over each tile the top closes the tile's open strip (the
+last 0.75 um along one side, which the tile's abstract leaves free) on
+M1 to M6, and M7 for 0.45 um inside the configuration edge (since run
+018).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - top, run 015 sign-off
+     - one tile, run 014 sign-off
+   * - M1
+     - none
+     - none
+   * - M2
+     - 74.3 mm
+     - 104.2 mm
+   * - M3
+     - 143.9 mm
+     - 208.6 mm
+   * - M4
+     - 88.5 mm
+     - 155.8 mm
+   * - M5
+     - 61.3 mm
+     - 123.0 mm
+   * - M6
+     - 39.2 mm
+     - 61.7 mm
+   * - M7
+     - 299.5 mm
+     - none
+   * - M8, M9
+     - none
+     - none
 
 No layer is left free over the outline. The M8 and M9 straps take two
 thirds of each layer and the bump pads land on M9, and the abstract that
@@ -477,13 +644,79 @@ Chip-level wires therefore route around the cluster. The MAC's buses
 should reach the south pins straight from the south on M3 and M5, the
 descriptors leave north on M5, and the west pins are on M4.
 
+Open misses
+-----------
+
+The cluster is not signed off. These are its open misses, each with its
+latest figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - run
+   * - routing
+     - 205 router markers after 30 rounds of detailed routing, 128 of
+       them shorts, all along the tiles' edges, and 28 shorts in the
+       layout
+     - 015 sign-off
+   * - hold
+     - -31.4 ps at FF (175 endpoints), -16.0 ps at TT (23) and -4.0 ps
+       at SS (8), at the configuration unit's input registers behind
+       ``cfg_out_ready`` and ``cfg_in_*`` and, at FF, two of the tiles'
+       scan inputs, with setup met (+15.5 ps at SS)
+     - 015 sign-off
+   * - port skew
+     - 57.6 ps at SS, 55.3 ps at TT and 54.5 ps at FF against 41.7 ps,
+       on 28 configuration port registers
+     - 015 sign-off
+   * - slew and capacitance
+     - 84 pins over the slew limit at SS (worst 0.565 ns against
+       320 ps), 52 at TT and 26 at FF, and one over the capacitance
+       limit at FF (23.24 fF against 23.04 fF), on the top's request
+       chain and the configuration unit
+     - 015 sign-off
+   * - static drop, top
+     - 2.11% on VDD and 6.0% on VSS against 1.8%, in the south strip
+     - 015 sign-off
+   * - LVS
+     - 14 shorts in the GDS at the router's unresolved markers, one of
+       them joining VDD and VSS through two signal nets
+     - 011 sign-off
+   * - DRC
+     - 52,530 markers in 12 rules, 52,416 of them V6 spacing in the
+       grid's via stacks (built with the tiles' cut pitch since), the
+       rest at the router's markers
+     - 011 sign-off
+   * - levels
+     - not run again since the tile signed off
+     -
+   * - flat timing
+     - func hold -0.7 ps at SS and -26.5 ps at FF, shift hold -25.0 ps
+       at FF, with setup met (+5.5 ps at SS)
+     - 015, project's check
+   * - clock insertion
+     - tile pin 277.2 ps (270), skew 123.2 ps (100), strip flop to its
+       tile's port register 72.0 ps (20), all at SS
+     - 015, project's check
+
+The hold misses are those that the patch stage mends. Its router
+crashed in post-processing in run 015 and again with the trimmed clock.
+With the clock rule taken off every net before that router, a patch of
+one cell was routed and written (run 018), and the flow now does this,
+but the full patch has not been run with it.
+
 Not checked
 -----------
 
-* The cluster is not signed off. Run 011's sign-off failed (setup
-  -489.5 ps, hold -138.7 ps, 631 router markers, 14 shorts), and run
-  012 stopped at global route, so every cluster figure above is of an
-  unrepaired top with the older tree and grid.
+* Run 015's sign-off ran the placement, routing, power, IR and timing
+  checks only. Antenna, DRC, LVS, equivalence, clock-domain crossings
+  and the function checks (testbench, coverage, mutants, gate-level
+  simulation) were not run on that top, and the top's last DRC and LVS
+  are run 011's.
+* Nothing of the flow after run 015 has been routed or signed off. Runs
+  018 and 019 stopped at the repair at global route.
 * LVS is only sign-off's own check, which extracts the GDS and compares
   every instance pin with the database, taking the kit's cells as right.
   The netlist is compared with the RTL by equivalence. No other LVS was
@@ -494,9 +727,9 @@ Not checked
   clock or supply wires.
 * The IR drop is static only, with the bumps as ideal feed points. No
   dynamic drop and no bump or package resistance was analysed.
-* Power was measured for one workload at TT. Glitches are not counted.
-* Clock insertion, flat timing across both levels and the per-instance
-  drop have not run on run 012's databases.
+* Power was measured for one workload at TT.
+* The top's scan shift and four-state reset simulations ran on run
+  014's netlists, not on run 015's.
 * Scan was checked by a shift simulation through every chain only. No
   test patterns, capture timing or fault coverage were produced.
 * The hand-off views of the cluster (abstract, timing models,
