@@ -148,10 +148,16 @@ proc stitch_scan_chains {chains order {band 10.0} {never_last ""}} {
 # through the tile's chains 4h to 4h+3, as the RTL connects them. The top's
 # own flops follow the tile's last chain: an even share of the flops east
 # of the west strip, then an even share of the west strip's flops, so that
-# the chain ends next to its scan_out pin. The east flops are dealt out by
-# x, so that chains 4k to 4k+3 take the flops under and over column k,
-# where their tiles stand, and the west flops by y. No chain ends on a flop
-# whose name matches never_last.
+# the chain ends next to its scan_out pin. The east flops are dealt out in
+# bands of y, chain c the c-th from the south, and the west flops by y as
+# well. A chain runs east from its tile's scan output along the south half
+# of its band and comes back west over the rest, in columns of `band` um,
+# each walked up or down in turn, so that it reaches the west strip from
+# its band's west end. Dealt out by x (chains 4k to 4k+3 under and over
+# column k), the eastern chains came back from the east margin to the west
+# strip in one scan hop of about 530 um and 824 ps (desc7_data[5] to
+# u_cfg.slot_data[263], -67.6 ps at global route, run 020). No chain ends
+# on a flop whose name matches never_last.
 proc stitch_block_chains {chains tile_chains {band 10.0} {never_last ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -173,7 +179,7 @@ proc stitch_block_chains {chains tile_chains {band 10.0} {never_last ""}} {
       lappend east [list $x $y [$inst getName] $inst]
     }
   }
-  set east [lsort -integer -index 0 [lsort -index 2 $east]]
+  set east [lsort -integer -index 1 [lsort -integer -index 0 [lsort -index 2 $east]]]
   set west [lsort -integer -index 0 [lsort -index 2 $west]]
   set per_tile [expr {$chains / 8}]
   set segments [expr {$tile_chains / $per_tile}]
@@ -200,15 +206,28 @@ proc stitch_block_chains {chains tile_chains {band 10.0} {never_last ""}} {
       }
     }
 
-    # east share, a serpentine over bands
-    set share {}
-    foreach entry [lrange $east [expr {$c * [llength $east] / $chains}] [expr {($c + 1) * [llength $east] / $chains - 1}]] {
-      lassign $entry x y name inst
-      set row [expr {int($y / ($band * $dbu))}]
-      lappend share [list $row [expr {$row % 2 ? -$x : $x}] $name $inst]
-    }
-    set share [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $share]]]
+    # east share: the c-th band of y, out east from the tile's scan output
+    # on its south half, back west over the rest
+    set box [[$tile findITerm "scan_out\[[expr {$start + $segments - 1}]\]"] getBBox]
+    set tile_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set share [lrange $east [expr {$c * [llength $east] / $chains}] [expr {($c + 1) * [llength $east] / $chains - 1}]]
+    set ys [lsort -integer [lmap entry $share {lindex $entry 1}]]
+    set middle [lindex $ys [expr {[llength $ys] / 2}]]
+    set out {}
+    set back {}
     foreach entry $share {
+      lassign $entry x y name inst
+      set column [expr {int($x / ($band * $dbu))}]
+      set key [expr {$column % 2 ? -$y : $y}]
+      if {$x >= $tile_x && $y < $middle} {
+        lappend out [list $column $key $name $inst]
+      } else {
+        lappend back [list [expr {-$column}] $key $name $inst]
+      }
+    }
+    set out [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $out]]]
+    set back [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $back]]]
+    foreach entry [concat $out $back] {
       set previous [link_scan_flop $block [lindex $entry 3] $previous]
     }
     set length [llength $share]
