@@ -89,3 +89,8 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 019,2583960,ppr_cluster,clock tree,24,-264.3,-10822.7,4.6,,,30490,131052,0.804,
 019,2583960,ppr_cluster,global route,24,-126.1,-7580.3,-17.2,5,,30500,131053,0.804,first pass 780 mm; 5 overflow on M6 in two gcells just inside tile 0's south edge (crossings tile_ing_data[821] and [854] to tile 1 stepping sideways onto the tile)
 019,2583960,ppr_cluster,global route repaired,24,2.9,0.0,-2.3,,,31082,131140,0.805,the incremental pass again ended with congestion (GRT-0115); not routed: the strip straps were narrowed for run 020
+018,working tree after 1e730c8,ppr_cluster,route,24,,,,,2,,,,two M4 spacing markers at the west edges of u_tile0 and u_tile4 (run 015: 205); 30 rounds in 120 min; one round took 54 min; 707 mm
+020,87ea679,ppr_cluster,placement,24,-198.7,-1083.5,36.1,,,24909,130351,0.800,south-strip straps 0.16 um; ports branch takes every register on a cfg or scan_out path west of the tiles; repair at global route 45% under the slew limit
+020,87ea679,ppr_cluster,clock tree,24,-305.7,-11051.5,4.5,,,30547,131057,0.804,
+020,87ea679,ppr_cluster,global route,24,-243.5,-8361.3,-18.7,0,,30557,131058,0.804,first pass 769 mm and no overflow (run 019: 5)
+020,87ea679,ppr_cluster,global route repaired,24,-67.6,-221.2,2.7,,,31820,131210,0.805,worst a 624 um scan hop from desc7_data[5] to u_cfg.slot_data[263] (20 repeaters); the same stage without the slew margin: -111.5 ps; not routed
