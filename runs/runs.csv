@@ -94,3 +94,7 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 020,87ea679,ppr_cluster,clock tree,24,-305.7,-11051.5,4.5,,,30547,131057,0.804,
 020,87ea679,ppr_cluster,global route,24,-243.5,-8361.3,-18.7,0,,30557,131058,0.804,first pass 769 mm and no overflow (run 019: 5)
 020,87ea679,ppr_cluster,global route repaired,24,-67.6,-221.2,2.7,,,31820,131210,0.805,worst a 624 um scan hop from desc7_data[5] to u_cfg.slot_data[263] (20 repeaters); the same stage without the slew margin: -111.5 ps; not routed
+021,b205e61,ppr_cluster,placement,24,-198.7,-1083.5,36.1,,,24909,130351,0.800,run 020's floorplan; scan chains by bands of y (longest scan hop 290 um, run 020: 624 um)
+021,b205e61,ppr_cluster,clock tree,24,-268.2,,4.5,,,,,,
+021,b205e61,ppr_cluster,global route,24,-130.3,-7840.2,-21.2,0,,,,,first pass 780 mm and no overflow
+021,b205e61,ppr_cluster,global route repaired,24,1.1,0.0,4.7,,,31628,131172,0.805,setup and hold met by the estimate; worst cfg_out_ready to u_cfg.reply_count[2]
