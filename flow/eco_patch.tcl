@@ -7,11 +7,18 @@ source flow/blocks.tcl
 
 read_db $build/6_eco.odb
 set ::clock_tree_built 1
-read_constraints
+if {!$constraints_after_parasitics} { read_constraints }
 set_wire_estimates
 set_dont_use $dont_use
 set_global_routing_layers
 extract_copy $build/6_eco.odb $build/6_1_before.spef
+# The constraints come after the extracted parasitics: the port budgets
+# count from the register whose clock arrives nearest the mean, which
+# the SDC picks when it is read. Read before the parasitics, it picked
+# reply_column_data[22] rather than sign-off's tile_ing_data[372], and
+# the flow's timer read hold at tile_ing_data[400] as +0.8 ps where
+# sign-off found -5.3 ps (run 018, FF); read after, it gives -5.26 ps.
+if {$constraints_after_parasitics} { read_constraints }
 source flow/report.tcl
 report_stage 6_1_before
 

@@ -191,6 +191,10 @@ foreach flavor {L R SL} {
 # Patch after the ECO: clock pin slew at TT, and hold misses at FF only,
 # since a margin there put delay cells on ingress inputs whose setup at SS
 # the patch session (TT and FF) does not see.
+# The ECO and patch sessions read the constraints after the routed
+# parasitics, so that the port budgets' reference register is sign-off's
+# (flow/eco_patch.tcl).
+set constraints_after_parasitics 1
 set clock_patch_slew 55
 set clock_patch_buffer BUFx8_ASAP7_75t_SL
 set hold_patch_margin 0

@@ -45,6 +45,9 @@ set global_route_buffer_removal 1
 # no slew or capacitance margin in that repair, as in run 014
 set global_route_slew_margin 0
 set global_route_cap_margin 0
+# The ECO and patch sessions read the constraints before the parasitics,
+# as in the signed-off run 014 (the top reads them after; flow/eco_patch.tcl)
+set constraints_after_parasitics 0
 set congestion_iterations 100
 set global_route_options {}
 set signal_wire_layer ""
