@@ -98,3 +98,6 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 021,b205e61,ppr_cluster,clock tree,24,-268.2,,4.5,,,,,,
 021,b205e61,ppr_cluster,global route,24,-130.3,-7840.2,-21.2,0,,,,,first pass 780 mm and no overflow
 021,b205e61,ppr_cluster,global route repaired,24,1.1,0.0,4.7,,,31628,131172,0.805,setup and hold met by the estimate; worst cfg_out_ready to u_cfg.reply_count[2]
+018,working tree after 1e730c8,ppr_cluster,eco,24,5.1,0.0,-3.3,,,156491,162576,0.998,routed -1.9 ps; clock trim swapped 4 of 10 delay buffers in channels3 (495.7 to 511.9 ps) and all 6 in north (479.2 to 506.8 ps) against 519.0 ps; 11 threshold swaps
+018,working tree after 1e730c8,ppr_cluster,patch,24,99.0,0.0,0.3,,2,156511,162576,0.998,at TT; 10 hold cells; 292 nets routed again; clock rule taken off 25 nets; no router crash; 2 markers (the route's)
+018,working tree after 1e730c8,ppr_cluster,sign-off,24,11.4,,-5.3,,2,,,,SIGNOFF FAIL: lvs, clocks and levels pass (their pending rows stale); open: routing (2 markers, 4 VSS shorts), ir (VDD 4.75%, VSS 5.26%), drc (72 M5.W.3), slack (hold -5.3 ps on 4 ingress inputs), electrical (71 slew pins at SS); record figures stale
