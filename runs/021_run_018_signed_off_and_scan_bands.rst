@@ -93,18 +93,19 @@ after the parasitics (the tile keeps its run-014 order).
 Runs 019 to 021: to global route
 --------------------------------
 
-============================  =========  =========  ========  ==========
-run (change)                  GR wns     GR hold    overflow  repaired
-============================  =========  =========  ========  ==========
-019 (rows on tile edges out,  -126.1 ps  -17.2 ps   5         +2.9 ps,
-two 0.288 um M7 straps a net                                  hold -2.3
-in the south strip)
-020 (straps 0.16 um, ports    -243.5 ps  -18.7 ps   0         -67.6 ps,
-branch widened, 45% slew                                      hold +2.7
-margin)
-021 (scan chains by bands     -130.3 ps  -21.2 ps   0         +1.1 ps,
-of y)                                                         hold +4.7
-============================  =========  =========  ========  ==========
+Run 019 left out the rows on the tiles' edges and added two 0.288 um M7
+straps a net in the south strip; run 020 narrowed those straps to
+0.16 um, widened the ports branch of the clock and gave the repair at
+global route its 45% slew margin; run 021 stitched the scan chains by
+bands of y. The flow's timer at SS and FF:
+
+=====  ==========  ==========  ========  =====================
+run    GR wns      GR hold     overflow  after repair
+=====  ==========  ==========  ========  =====================
+019    -126.1 ps   -17.2 ps    5         +2.9 ps, hold -2.3 ps
+020    -243.5 ps   -18.7 ps    0         -67.6 ps, hold +2.7 ps
+021    -130.3 ps   -21.2 ps    0         +1.1 ps, hold +4.7 ps
+=====  ==========  ==========  ========  =====================
 
 Run 019's 5 overflow were two gcells just inside tile 0's south edge,
 where two crossings to tile 1 (tile_ing_data[821] and [854]) stepped
