@@ -31,9 +31,10 @@ routing called for, the last the pipelined reply merge of run 012 (see
 doc/spec.rst, RTL freeze). Every check that fails stands in
 `signoff/pending` with its figure and cause.
 
-What stands after run 015 (records in runs/; the tile's figures from
-run 014 on the flow of commit 309e4d8, the top's from run 015 on the
-flow of commit fb59f2b):
+What stands after run 018 (records in runs/; the tile's figures from
+run 014 on the flow of commit 309e4d8, the top's from run 018, the flow
+of commit eba97c2 with the repair at global route still removing
+buffers, signed off in full with `signoff run` on run 014's tile):
 
 * Tile: SIGNOFF PASS. Setup +5.5 ps at SS, hold +1.6 ps at FF, clock
   slew 58.3 ps at TT (limit 60), no router or DRC marker, 23.76 mW. The
@@ -41,43 +42,42 @@ flow of commit fb59f2b):
   the routed database, and its route converged in seven rounds. The
   gate-level scan shift and four-state reset simulation pass on its
   netlist.
-* Cluster: setup is met at sign-off (+15.5 ps at SS). The global router
-  had halved M7's capacity over the tiles (M7 is a transition layer over
-  the tiles' M6 obstruction), so the upper tiles' ingress crossings went
-  round by the channels; with M7 counted over the tiles the top's global
-  route has no overflow and 25% less wire, and its repair takes 7
-  minutes (run 015 record). Still open: hold -31.4 ps at FF on the
-  configuration unit's input registers (the patch stage that mends
-  them crashed in the router), 205 router markers along the tiles'
-  edges, port skew 57.6 ps on 28 configuration port registers (limit
-  41.7 ps), 84 slew pins, and a static drop of 2.11% on VDD and 6.0% on
-  VSS in the south strip (limit 1.8%). Antenna, DRC, LVS and the
-  function checks were not run on run 015's top.
-* Since run 015 (runs/018_clock_trim_patch_crash_and_tile_edges.rst):
-  the ECO stage trims the top's clock branches on the routed wires, the
-  patch stage shortens late branches and takes the clock rule off the
-  nets before its router (with the rule on, the router crashed writing
-  even a one-cell patch), the floorplan keeps the tiles' pin exits clear
-  of the grid's via stacks and closes M7 inside the configuration edges
-  and the tiles' open strip, and the trunk rule keeps single width. Run
-  018 took these to the repair at global route (-13.3 ps, hold -1.7 ps,
-  no overflow) and was not routed; the figures above are still run
-  015's.
+* Cluster: SIGNOFF FAIL with 21 checks passed. LVS, clocks (port skew,
+  clock-pin slew) and the levels check pass, setup is met (+11.4 ps at
+  SS), and the detailed route ended at 2 markers (run 015: 205). Open:
+  hold -5.3 ps at FF on 4 ingress inputs (the patch read them as met,
+  since it picked another reference register for the port budgets than
+  sign-off: now fixed in the flow, not yet run), 2 router markers and 4
+  VSS shorts at the lower tiles' south edges, 72 DRC markers of one rule
+  (M5.W.3, the pads of one strap's stacks beside u_tile3), 71 slew pins
+  at SS, and a static drop of 4.75% on VDD (north strip over u_tile7)
+  and 5.26% on VSS (south strip's top row), against 1.8%.
+* After run 018 (runs/021_run_018_signed_off_and_scan_bands.rst): the
+  rows on the tiles' edges are left out and the south strip has two
+  more M7 straps a net (0.16 um wide, after 0.288 um ones overflowed the
+  global route in run 019), every register on a path of the
+  configuration and scan output ports takes the ports branch of the
+  clock, the repair at global route works 45% under the slew limit, the
+  scan chains take the east flops in bands of y (run 020's worst path
+  was a 624 um scan hop), and the top's ECO and patch read the
+  constraints after the routed parasitics. Run 021 has all of these
+  but the last and met setup (+1.1 ps) and hold (+4.7 ps) at global
+  route with no overflow; it was not signed off.
 * Function and logic: the testbench passes its 12 runs; the tile's
   sign-off bench, coverage and mutants pass. One mutant survives by
   design of the bench's length (a counter's bit 31, doc/spec.rst,
   Verification).
-* Own checks on run 015's top and run 014's tile: flat timing meets
-  setup (+5.5 ps at SS) and misses hold (-26.5 ps at FF, the same
-  input registers); clock insertion at SS meets the 595 ps limit to any
-  flop (557.4 ps) and misses the tile pin budget (277.2 ps against 270),
-  the skew (123.2 ps against 100) and the strip flops' match to their
-  tiles' port registers (72.0 ps against 20). The gate-level scan
-  shift (16 chains, 84,120 flops) and the four-state reset simulation
-  pass on run 014's top netlist with the tile's. Per-instance IR at
-  1.25 times peak passes on run 015's drop map: the worst instance is
-  u_tile6 on VSS at 2.00% against 3% (doc/ir_instances.rst). SLVT share
-  5.60% passed (run 011).
+* Own checks: clock insertion at SS on run 018's top and run 014's
+  tile meets the tile pin budget (249.4 ps against 270) and the 595 ps
+  to any flop (545.8 ps), and misses the skew (110.9 ps against 100) and
+  the strip flops' match to their tiles' port registers (28.6 ps against
+  20; run 015: 72.0 ps). Flat timing was last run on run 015 (setup
+  +5.5 ps at SS, hold -26.5 ps at FF). The gate-level scan shift (16
+  chains, 84,120 flops) and the four-state reset simulation pass on run
+  014's top netlist with the tile's. Per-instance IR at 1.25 times peak
+  passes on run 015's drop map: the worst instance is u_tile6 on VSS at
+  2.00% against 3% (doc/ir_instances.rst); not rerun on run 018. SLVT
+  share 5.60% passed (run 011).
 * Hand-off: `make handoff` writes both levels' views and fails unless
   the tile's views are those that the cluster's sign-off read, which
   needs a cluster sign-off on run 014's tile. Release 1.0 has not been
@@ -87,14 +87,16 @@ flow of commit fb59f2b):
 
 Figures are from the run that each row names: the run-011 figures from
 the flow at commit 62a63ac, the run-013 figures from commit 6de9091, and
-the run-014 figures from the flow at commit 309e4d8, and the run-015
-figures from the flow at commit fb59f2b.
+the run-014 figures from the flow at commit 309e4d8, the run-015
+figures from the flow at commit fb59f2b, and the run-018 figures from
+the flow at commit eba97c2 with the repair at global route still
+removing buffers (its global route ran before that change).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, tile | 833 ps | met: setup +5.5 ps at sign-off | 014 sign-off |
 | hold, tile, at FF | 8 ps uncertainty | met: +1.6 ps | 014 sign-off |
-| core clock, cluster | 833 ps | met: setup +15.5 ps at SS; hold -31.4 ps at FF on 175 configuration input registers (not met) | 015 sign-off |
+| core clock, cluster | 833 ps | met: setup +11.4 ps at SS; hold -5.3 ps at FF on 4 ingress inputs (not met) | 018 sign-off |
 | flat timing, both levels | 833 ps | func: setup +5.5 ps at SS, +123.8 ps at FF; hold -0.7 ps at SS, -26.5 ps at FF (shift: hold +1.4 ps at SS, -25.0 ps at FF; setup met) | 015, make flat-timing |
 | throughput | 2.0 cycles per descriptor | 2.000 | bench, test=workload |
 | tile latency | 10 cycles | 9 cycles (asserted in every run) | bench |
@@ -103,17 +105,17 @@ figures from the flow at commit fb59f2b.
 | tile utilization | 52% | 54.6% (8,232 um2 of cells at the side of 125.376 um; the placement repairs on a 1.5 times wire estimate now) | 014 sign-off |
 | cluster outline | from the tile side | 572.51 x 287.82 um, routed; proposed for the limits | 011 |
 | insertion, tile pin to flop | 290 ps planned | 256.8 ps at SS | 014 sign-off |
-| insertion and skew across both levels | 595 ps, skew 100 ps | cluster pin to tile pin 277.2 ps (limit 270), to any flop 557.4 ps (met), skew over all flops 123.2 ps, strip flop to its tile's port register 72.0 ps (limit 20 ps), at SS; skew 109.1 ps at TT and 101.5 ps at FF | 015, make clock-insertion |
-| skew | 100 ps | tile 54.7 ps (014); top's own flops 106.9 ps (011); top's port registers 57.6 ps against 41.7 ps (015) | 011, 014, 015 sign-off |
-| clock-pin slew at TT | 60 ps | met: tile 58.3 ps (run 014); top passes (run 015) | 014, 015 sign-off |
+| insertion and skew across both levels | 595 ps, skew 100 ps | cluster pin to tile pin 249.4 ps (met, limit 270), to any flop 545.8 ps (met), skew over all flops 110.9 ps, strip flop to its tile's port register 28.6 ps (limit 20 ps), at SS; TT and FF not run | 018, scripts/clock_insertion.tcl |
+| skew | 100 ps | tile 54.7 ps (014); top's port registers within sign-off's limit (018; run 015: 57.6 ps against 41.7 ps) | 014, 018 sign-off |
+| clock-pin slew at TT | 60 ps | met: tile 58.3 ps (run 014); top passes (run 018) | 014, 018 sign-off |
 | Vt mix | SLVT at most 25% | 5.60% of cells (22,534 of 402,057 at both levels) | 011, make slvt-share |
 | static IR drop, tile | 0.6% of the 2.4% | 0.537% at 23.76 mW | 014 sign-off |
-| static IR drop, top | 1.8% of the 2.4% | 2.11% on VDD, 6.0% on VSS, with every tile drawing 23.76 mW (233.8 mW in all); worst on the south strip's top row | 015 sign-off |
+| static IR drop, top | 1.8% of the 2.4% | 4.75% on VDD (north strip over u_tile7), 5.26% on VSS (south strip's top row), with every tile drawing 23.76 mW; run 015: 2.11% and 6.0% | 018 sign-off |
 | static IR drop per instance | 3% at 1.25 x peak | met: worst u_tile6 VSS 2.00% (top 7.69 mV and tile 3.52 mV at the workload's power, 14.0 mV at 1.25 times); every instance 1.50% to 2.00% | 015, make ir-table |
 | tile power at TT, workload | about 22 mW | 23.76 mW | 014 sign-off |
 | DRC, tile | no class beyond a stock block's | passes; no router marker, no short | 014 sign-off |
-| DRC, cluster | no class beyond a stock block's | 12 rules, 52,530 markers (52,416 V6 spacing in the grid's via stacks, since given their cut pitch; 631 router markers) in run 011; not run since. Run 015's route left 205 router markers | 011 sign-off, 015 |
-| global-route overflow, cluster | none | met: none (run 014: 255) | 015 |
+| DRC, cluster | no class beyond a stock block's | one rule: 72 M5.W.3 at the pads of one strap's via stacks beside u_tile3 (run 011: 12 rules, 52,530 markers); 2 router markers and 4 VSS shorts at the lower tiles' south edges; LVS passes | 018 sign-off |
+| global-route overflow, cluster | none | met: none (runs 018, 020, 021; run 019: 5) | 018 to 021 |
 | mutants | at least 85% caught | tile passes, one survivor (a counter's bit 31) in run 014's draw; cluster 100% of its draw with the shared configuration bus (011) | 011, 014 sign-off |
 | coverage | 90% lines and branches | tile 99.5% lines, 99.2% branches | 014 sign-off |
 
