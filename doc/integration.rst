@@ -12,10 +12,11 @@ specification*.
 
 The cluster is not signed off. The tile signed off in run 014 (SIGNOFF
 PASS with 27 checks), and every cluster figure below is taken with that
-tile. The latest routed top is run 015's. Sign-off ran on its ECO
-database with the placement, routing, power, IR and timing checks only,
-and it still misses hold, port skew, slew, routing and the top's drop
-(see Open misses).
+tile. The latest routed and signed-off top is run 018's (every check
+of sign-off, on its patched database): it passes LVS, the clocks check
+and setup, and misses hold on 4 ingress inputs, slew, routing, DRC and
+the top's drop (see Open misses). Many figures below are still run
+015's, measured before run 018; each names its run.
 Since run 015 the flow has changed in ways that will move these figures:
 
 * After detailed routing the clock branches are trimmed to the tiles'
@@ -657,66 +658,55 @@ latest figure.
      - figure
      - run
    * - routing
-     - 205 router markers after 30 rounds of detailed routing, 128 of
-       them shorts, all along the tiles' edges, and 28 shorts in the
-       layout
-     - 015 sign-off
+     - 2 router markers (M4 spacing) outside the west edges of u_tile0
+       and u_tile4, and 4 shorts between VSS and the lower tiles'
+       obstructions on M2 at their south edges
+     - 018 sign-off
    * - hold
-     - -31.4 ps at FF (175 endpoints), -16.0 ps at TT (23) and -4.0 ps
-       at SS (8), at the configuration unit's input registers behind
-       ``cfg_out_ready`` and ``cfg_in_*`` and, at FF, two of the tiles'
-       scan inputs, with setup met (+15.5 ps at SS)
-     - 015 sign-off
-   * - port skew
-     - 57.6 ps at SS, 55.3 ps at TT and 54.5 ps at FF against 41.7 ps,
-       on 28 configuration port registers
-     - 015 sign-off
-   * - slew and capacitance
-     - 84 pins over the slew limit at SS (worst 0.565 ns against
-       320 ps), 52 at TT and 26 at FF, and one over the capacitance
-       limit at FF (23.24 fF against 23.04 fF), on the top's request
-       chain and the configuration unit
-     - 015 sign-off
+     - -5.3 ps at FF on 4 ingress inputs (``ing0_data[400]`` to its
+       register), with setup met (+11.4 ps at SS)
+     - 018 sign-off
+   * - slew
+     - 71 pins over the slew limit at SS (worst 0.547 ns against
+       320 ps), 37 at TT and 16 at FF, on long nets of the top's reply
+       and request registers and repeaters
+     - 018 sign-off
    * - static drop, top
-     - 2.11% on VDD and 6.0% on VSS against 1.8%, in the south strip
-     - 015 sign-off
-   * - LVS
-     - 14 shorts in the GDS at the router's unresolved markers, one of
-       them joining VDD and VSS through two signal nets
-     - 011 sign-off
+     - 4.75% on VDD (north strip over u_tile7) and 5.26% on VSS (south
+       strip's top row) against 1.8%
+     - 018 sign-off
    * - DRC
-     - 52,530 markers in 12 rules, 52,416 of them V6 spacing in the
-       grid's via stacks (built with the tiles' cut pitch since), the
-       rest at the router's markers
-     - 011 sign-off
-   * - levels
-     - not run again since the tile signed off
-     -
+     - 72 markers of one rule (M5.W.3) at the M5 pads of one VSS strap's
+       via stacks beside u_tile3
+     - 018 sign-off
    * - flat timing
      - func hold -0.7 ps at SS and -26.5 ps at FF, shift hold -25.0 ps
-       at FF, with setup met (+5.5 ps at SS)
+       at FF, with setup met (+5.5 ps at SS); not run on run 018
      - 015, project's check
    * - clock insertion
-     - tile pin 277.2 ps (270), skew 123.2 ps (100), strip flop to its
-       tile's port register 72.0 ps (20), all at SS
-     - 015, project's check
+     - skew over all flops 110.9 ps (100) and strip flop to its tile's
+       port register 28.6 ps (20) at SS; tile pin 249.4 ps and any flop
+       545.8 ps are met; TT and FF not run
+     - 018, project's check
 
-The hold misses are those that the patch stage mends. Its router
-crashed in post-processing in run 015 and again with the trimmed clock.
-With the clock rule taken off every net before that router, a patch of
-one cell was routed and written (run 018), and the flow now does this,
-but the full patch has not been run with it.
+Run 018's sign-off passed LVS, the clocks check (port skew and clock-pin
+slew) and the levels check. The patch stage, with the clock rule taken
+off every net before its router, routed and wrote its database (10 hold
+cells, no crash). It read the 4 ingress hold misses as met, because it
+read the constraints before the parasitics and so counted the port
+budgets from another register than sign-off; the flow now reads them
+after. Runs 019 to 021 (the south strip's grid, the ports branch, the
+repair's slew margin, scan chains by bands) were not signed off.
 
 Not checked
 -----------
 
-* Run 015's sign-off ran the placement, routing, power, IR and timing
-  checks only. Antenna, DRC, LVS, equivalence, clock-domain crossings
-  and the function checks (testbench, coverage, mutants, gate-level
-  simulation) were not run on that top, and the top's last DRC and LVS
-  are run 011's.
-* Nothing of the flow after run 015 has been routed or signed off. Runs
-  018 and 019 stopped at the repair at global route.
+* Run 018's sign-off ran every check; the kit has no antenna rules, so
+  antenna had nothing to judge. Many figures in this note are still run
+  015's, whose sign-off ran the placement, routing, power, IR and timing
+  checks only; each names its run.
+* Nothing of the flow after run 018 has been routed or signed off. Runs
+  019 to 021 stopped at the repair at global route.
 * LVS is only sign-off's own check, which extracts the GDS and compares
   every instance pin with the database, taking the kit's cells as right.
   The netlist is compared with the RTL by equivalence. No other LVS was
