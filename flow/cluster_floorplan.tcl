@@ -104,6 +104,61 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Rows in front of the descriptor pins. The pin exits keep the grid's
+# stacks off the rails there, and the rails of the first rows over a
+# tile's 60 um of descriptor pins then hung on stacks that far apart
+# (VDD 33.2 mV at desc7_data[40], run 018). Those rows are left out, so
+# that the first rail over the pins lies beyond the exits with all its
+# stacks.
+set exit_gap [expr {round($descriptor_row_gap * $dbu)}]
+set exit_margin [expr {round($descriptor_row_margin * $dbu)}]
+set exit_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set top [[$inst getBBox] yMax]
+  set low ""
+  set high ""
+  foreach iterm [$inst getITerms] {
+    if {![string match desc_* [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    if {[$box yMax] != $top} continue
+    set low [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
+    set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+  }
+  if {$low ne ""} {
+    lappend exit_boxes [list [expr {$low - $exit_margin}] $top [expr {$high + $exit_margin}] [expr {$top + $exit_gap}]]
+  }
+}
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set cuts {}
+  foreach exit_box $exit_boxes {
+    lassign $exit_box x1 y1 x2 y2
+    if {[$box yMin] < $y2 && [$box yMax] > $y1 && [$box xMin] < $x2 && [$box xMax] > $x1} { lappend cuts [list $x1 $x2] }
+  }
+  if {![llength $cuts]} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] x y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set end [$box xMax]
+  odb::dbRow_destroy $row
+  set piece 0
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut x1 x2
+    set sites [expr {($x1 - $x) / $site_width}]
+    if {$sites > 0} { odb::dbRow_create $block ${name}_$piece $site $x $y $orient HORIZONTAL $sites $site_width }
+    incr piece
+    set x [expr {$x + int(ceil(double($x2 - $x) / $site_width)) * $site_width}]
+  }
+  set sites [expr {($end - $x) / $site_width}]
+  if {$sites > 0} { odb::dbRow_create $block ${name}_$piece $site $x $y $orient HORIZONTAL $sites $site_width }
+  incr cut_rows
+}
+puts "Rows cut in front of the descriptor pins: $cut_rows"
+
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 0 -halo_width_y $tile_row_halo

@@ -26,6 +26,16 @@ set tap_distance 25
 # within 0.1 um of a tile's upper or lower edge are left out, which takes
 # that row and the one under each upper tile.
 set tile_row_halo 0.1
+# Over each tile's descriptor pins, and this far past the outer ones,
+# rows that start within 1 um of the tile's north edge are left out
+# (flow/cluster_floorplan.tcl), so that no rail and no stack lies in
+# front of those pins. The first two rails over the pins had kept 7 or 8
+# stacks over a tile's width against 14 or 15 on the rest (runs 018 and
+# 021). By the flow's own static IR method at the clock tree (uniform
+# activity, which reads about 0.5 to 0.65 of sign-off's drop) the north
+# strip's worst went from 14.0 mV (run 021) to 5.5 mV (run 022).
+set descriptor_row_gap 1.0
+set descriptor_row_margin 1.0
 
 # Power grid. Each 20 um bump pad must cover at least two straps of its
 # own net on M9. The strips' current reaches them sideways over M8 from

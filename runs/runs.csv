@@ -101,3 +101,5 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 018,working tree after 1e730c8,ppr_cluster,eco,24,5.1,0.0,-3.3,,,156491,162576,0.998,routed -1.9 ps; clock trim swapped 4 of 10 delay buffers in channels3 (495.7 to 511.9 ps) and all 6 in north (479.2 to 506.8 ps) against 519.0 ps; 11 threshold swaps
 018,working tree after 1e730c8,ppr_cluster,patch,24,99.0,0.0,0.3,,2,156511,162576,0.998,at TT; 10 hold cells; 292 nets routed again; clock rule taken off 25 nets; no router crash; 2 markers (the route's)
 018,working tree after 1e730c8,ppr_cluster,sign-off,24,11.4,,-5.3,,2,,,,SIGNOFF FAIL: lvs, clocks and levels pass (their pending rows stale); open: routing (2 markers, 4 VSS shorts), ir (VDD 4.75%, VSS 5.26%), drc (72 M5.W.3), slack (hold -5.3 ps on 4 ingress inputs), electrical (71 slew pins at SS); record figures stale
+022,working tree after cc4ed59,ppr_cluster,placement,24,-190.1,-793.7,36.9,,,24713,130324,0.800,run 021's flow with the rows in front of the tiles' descriptor pins left out (9 rows cut; 1897 taps); placed and legalized
+022,working tree after cc4ed59,ppr_cluster,clock tree,24,-257.1,,3.9,,,30354,,,flow's own static IR (uniform activity 0.1; tiles 23.76 mW): north strip worst 5.5 mV (run 021: 14.0 mV at desc7_data[40]); worst VDD 9.3 mV and VSS 8.7 mV over the tiles and the east margin; not routed
