@@ -1,5 +1,5 @@
-Runs 018 to 021: the top routed to two markers, its full sign-off, and three new runs to global route
-=====================================================================================================
+Runs 018 to 022: the top routed to two markers, its full sign-off, and four new runs before routing
+===================================================================================================
 
 Run 018 (the flow of commit eba97c2, with the repair at global route
 still removing buffers) went through detailed routing, the ECO and the
@@ -127,11 +127,32 @@ repair at global route met setup and hold by the estimate.
 Run 021's detailed route, ECO and patch were started after this; their
 results are not part of this record.
 
+Run 022: the north strip's rows
+-------------------------------
+
+The VDD drop of run 018 sits on the first two rails over the upper
+tiles' north edges. The floorplan keeps the grid's stacks out of the
+0.6 um in front of the descriptor pins (97 pins at 0.624 um over about
+60 um of each tile's edge), and every 0.544 um stack over that span
+lands on some pin's exit: those rails kept 7 or 8 stacks over a tile's
+width against 14 or 15 on the rails above, in runs 018 and 021 alike
+(run 015, before the exits: 14 or 15). Run 022 leaves out the rows that
+start within 1 um of a tile's north edge over its descriptor pins and
+1 um past them (9 rows cut), so that no rail lies in front of the pins.
+It placed and legalized, and went through the clock tree (-257.1 ps,
+hold +3.9 ps). A static IR solve with OpenROAD's own solver on the
+clock-tree databases (TT, a uniform activity of 0.1, each tile at
+23.76 mW, sign-off's layer resistances; this method read 0.5 to 0.65 of
+sign-off's drop on run 018 and found the same worst instances) gave the
+north strip's worst as 5.5 mV, against 14.0 mV at desc7_data[40] in run
+021 and 15.9 mV in run 018; the worst point of the die is then over
+u_tile7 (9.3 mV VDD). Run 022 was not routed and has no sign-off IR.
+
 Not done
 --------
 
 * Runs 019 to 021 have no detailed route, extraction or sign-off here.
-* The north strip's drop over the upper tiles' descriptor pins and the
-  M5.W.3 pads at u_tile3 have no fix in the flow yet.
+* The M5.W.3 pads at u_tile3 have no fix in the flow yet; the north
+  strip's rows (run 022) have no sign-off IR figure yet.
 * ``make flat-timing`` was not run on run 018, the clock insertion only
   at SS, and the sign-off record was not rewritten (--record).

@@ -62,7 +62,10 @@ buffers, signed off in full with `signoff run` on run 014's tile):
   was a 624 um scan hop), and the top's ECO and patch read the
   constraints after the routed parasitics. Run 021 has all of these
   but the last and met setup (+1.1 ps) and hold (+4.7 ps) at global
-  route with no overflow; it was not signed off.
+  route with no overflow; it was not signed off. Run 022 also leaves out
+  the rows in front of the tiles' descriptor pins, for the north strip's
+  VDD drop (14.0 mV to 5.5 mV by the flow's own IR method at the clock
+  tree); it was not routed.
 * Function and logic: the testbench passes its 12 runs; the tile's
   sign-off bench, coverage and mutants pass. One mutant survives by
   design of the bench's length (a counter's bit 31, doc/spec.rst,
