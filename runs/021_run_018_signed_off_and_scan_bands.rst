@@ -143,7 +143,7 @@ It placed and legalized, and went through the clock tree (-257.1 ps,
 hold +3.9 ps). A static IR solve with OpenROAD's own solver on the
 clock-tree databases (TT, a uniform activity of 0.1, each tile at
 23.76 mW, sign-off's layer resistances; this method read 0.5 to 0.65 of
-sign-off's drop on run 018 and found the same worst instances) gave the
+sign-off's drop on run 018, with its worst VSS at sign-off's cell and its worst VDD on the same rail 2.7 um away) gave the
 north strip's worst as 5.5 mV, against 14.0 mV at desc7_data[40] in run
 021 and 15.9 mV in run 018; the worst point of the die is then over
 u_tile7 (9.3 mV VDD). Run 022 was not routed and has no sign-off IR.
