@@ -147,11 +147,25 @@ dict for {net_name sinks} [slow_clock_pins $clock_patch_slew] {
 puts "Clock leaf copies: $copies"
 
 # Hold misses at FF, each mended by a delay cell ahead of its endpoint,
-# the smallest of the hold cells whose delay covers the miss.
-proc hold_misses {margin} {
+# the smallest of the hold cells whose delay covers the miss. A path
+# launched inside a tile gets the larger margin, since flat timing of
+# both levels reads such paths worse than the tile's timing view does
+# (run 018 at FF: u_tile1/cfg_rsp_rdata[18] to reply_mid_data[50] at
+# -5.9 ps flat against +1.1 ps here).
+proc hold_misses {margin tile_margin} {
   set misses {}
-  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
-    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  set reach [expr {max($margin, $tile_margin)}]
+  foreach path [find_timing_paths -path_delay min -slack_max $reach -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    set start [get_property $path startpoint]
+    set limit $margin
+    set iterm [sta::sta_to_db_pin $start]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+      set limit $tile_margin
+    }
+    if {$slack <= $limit} {
+      lappend misses [list [get_full_name [get_property $path endpoint]] $slack $limit]
+    }
   }
   if {[llength $misses] > $::hold_patch_limit} {
     utl::error FLW 72 "[llength $misses] hold misses under $margin ps: a patch of this size belongs in the ECO stage"
@@ -163,8 +177,8 @@ proc hold_slack {pin_name} {
 }
 unset_dont_use $hold_cells
 set buffers 0
-foreach miss [hold_misses $hold_patch_margin] {
-  lassign $miss pin_name slack
+foreach miss [hold_misses $hold_patch_margin $hold_patch_tile_margin] {
+  lassign $miss pin_name slack limit
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   set net [$iterm getNet]
   lassign [location $iterm] x y
@@ -182,7 +196,7 @@ foreach miss [hold_misses $hold_patch_margin] {
   }
   set name [$inst getName]
   foreach cell [lrange $hold_cells 1 end] {
-    if {[hold_slack $pin_name] >= $hold_patch_margin} break
+    if {[hold_slack $pin_name] >= $limit} break
     replace_cell $name $cell
   }
   lappend new_cells $inst

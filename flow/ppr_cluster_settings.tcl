@@ -208,6 +208,9 @@ set constraints_after_parasitics 1
 set clock_patch_slew 55
 set clock_patch_buffer BUFx8_ASAP7_75t_SL
 set hold_patch_margin 0
+# Paths from the tiles' registers read up to 7 ps worse in flat timing
+# than on the tile's view (run 018).
+set hold_patch_tile_margin 8
 set hold_patch_limit 300
 # port buffers moved beside their ports once the scan chains are stitched
 set port_buffers_at_ports 1

@@ -105,6 +105,7 @@ foreach flavor {L R SL} {
 set clock_patch_slew 55
 set clock_patch_buffer BUFx8_ASAP7_75t_SL
 set hold_patch_margin 0
+set hold_patch_tile_margin 0
 set hold_patch_limit 40
 # port buffers moved beside their ports once the scan chains are stitched
 set port_buffers_at_ports 0
