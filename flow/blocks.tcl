@@ -40,7 +40,12 @@ proc move_cells_off_blocks {{margin 0.5}} {
 # the request fan-out between the side channels). Pins of cells that sit
 # over a block themselves are left out, since those cells move too: with
 # them, a chain of wire buffers along a tile's edge walked off round the
-# tile (run 013, 280 ps on a scan input).
+# tile (run 013, 280 ps on a scan input). Nets of more than 16 pins,
+# the clock and scan enable among them, are left out as well: with the
+# clock counted, the reset synchronizer's output register went from the
+# west strip to the channel east of u_tile0, 127 um from the inverter
+# behind it, and the reset fan-out then missed setup by 25.6 ps at
+# global route (run 022).
 proc over_blocks {inst boxes} {
   set box [$inst getBBox]
   foreach block_box $boxes {
@@ -54,6 +59,7 @@ proc side_costs {inst choices x y boxes} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] > 16} continue
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if {$other_inst eq $inst} continue
