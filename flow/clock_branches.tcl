@@ -540,3 +540,97 @@ proc shorten_clock_branches {tile_offset tolerance} {
   }
   return $touched
 }
+
+# The trims above balance a branch by its mean, which can leave one leaf
+# of a branch well after the tiles' latest flop (run 018 at sign-off: the
+# lower half of the central channel's tree ran 20 to 50 ps after the rest
+# of it, and its last leaf put reply_mid_data[128] at 545.8 ps against
+# u_tile7's latest flop at 516.3 ps, so the skew over all flops came to
+# 110.9 ps). A leaf whose latest sink is later than the tiles' latest flop
+# by more than the tolerance is fed instead from a node of its own branch
+# within reach (um), the latest of those that runs ahead of its present
+# input by the excess, so that it lands no earlier than it must. The
+# tiles' latest flop is the latest tile pin plus the tiles' own insertion.
+# More than limit such leaves means the tree itself is off, and the stage
+# stops. Returns the nets to route again.
+proc pull_late_leaves {tile_offset tolerance reach limit} {
+  find_clock_branch_sinks
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tiles_latest ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set time [expr {[get_property [sta::find_pin "[$inst getName]/clk"] arrival_max_rise] + $tile_offset}]
+    if {$tiles_latest eq "" || $time > $tiles_latest} { set tiles_latest $time }
+  }
+  if {$tiles_latest eq ""} {
+    utl::error FLW 54 "no tiles to pull the clock leaves to"
+  }
+
+  # every late leaf and the node it moves to, before any moves
+  set moves {}
+  set late 0
+  foreach branch [dict keys $::clock_branch_sinks] {
+    if {[string match tiles* $branch]} continue
+    set nodes {}
+    set leaves {}
+    foreach inst [$block getInsts] {
+      if {![regexp "^clk_${branch}(_\[01\])*_tree\$" [$inst getName]]} continue
+      set buffers 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { incr buffers }
+      }
+      if {$buffers} { lappend nodes $inst } else { lappend leaves $inst }
+    }
+    foreach leaf $leaves {
+      set latest ""
+      foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set time [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        if {$latest eq "" || $time > $latest} { set latest $time }
+      }
+      if {$latest eq "" || $latest - $tiles_latest <= $tolerance} continue
+      incr late
+      set input [$leaf findITerm A]
+      set now [get_property [sta::find_pin "[$leaf getName]/A"] arrival_max_rise]
+      lassign [$leaf getLocation] x y
+      set best ""
+      set best_time ""
+      foreach node $nodes {
+        if {[[$node findITerm Y] getNet] eq [$input getNet]} continue
+        lassign [$node getLocation] node_x node_y
+        if {abs($node_x - $x) + abs($node_y - $y) > $reach * $dbu} continue
+        set time [get_property [sta::find_pin "[$node getName]/Y"] arrival_max_rise]
+        if {$time > $now - ($latest - $tiles_latest)} continue
+        if {$best eq "" || $time > $best_time} {
+          set best $node
+          set best_time $time
+        }
+      }
+      if {$best eq ""} {
+        puts [format "Clock pull %s: %.1f ps (tiles' latest flop %.1f), no node within %d um runs early enough" \
+          [$leaf getName] $latest $tiles_latest $reach]
+        continue
+      }
+      lappend moves [list $leaf $best]
+      puts [format "Clock pull %s: %.1f ps (tiles' latest flop %.1f), to be fed from %s, %.1f ps ahead of its input" \
+        [$leaf getName] $latest $tiles_latest [$best getName] [expr {$now - $best_time}]]
+    }
+  }
+  if {$late > $limit} {
+    utl::error FLW 55 "$late clock leaves run late against the tiles: a pull of this size belongs in the clock tree stage"
+  }
+
+  set touched {}
+  foreach move $moves {
+    lassign $move leaf node
+    set input [$leaf findITerm A]
+    set old [$input getNet]
+    set new [[$node findITerm Y] getNet]
+    $input disconnect
+    $input connect $new
+    lappend touched $old $new
+  }
+  puts "Clock leaves pulled: [llength $moves] of $late late"
+  return $touched
+}

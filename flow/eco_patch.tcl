@@ -31,13 +31,15 @@ proc location {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Late clock branches of the top lose delay buffers first
-# (flow/clock_branches.tcl); the early ones were slowed by the ECO stage.
+# Late clock branches of the top lose delay buffers first, and late
+# leaves move up their tree (flow/clock_branches.tcl); the early ones were
+# slowed by the ECO stage.
 set touched_nets {}
 if {$clock_branches} {
   source flow/clock_branches.tcl
-  lappend touched_nets {*}[shorten_clock_branches \
-    [tile_insertion $tile_views/ppr_tile_[lindex $corners 0].lib] $clock_trim_tolerance]
+  set tile_offset [tile_insertion $tile_views/ppr_tile_[lindex $corners 0].lib]
+  lappend touched_nets {*}[shorten_clock_branches $tile_offset $clock_trim_tolerance]
+  lappend touched_nets {*}[pull_late_leaves $tile_offset $clock_trim_tolerance $clock_pull_reach $clock_pull_limit]
 }
 
 # Clock pins over the slew limit, by leaf. The sign-off limit is at TT,

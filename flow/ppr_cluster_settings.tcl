@@ -171,6 +171,11 @@ set clock_delay_buffer BUFx4_ASAP7_75t_SL
 # out of routing with its south strip about 55 ps early against them.
 set clock_trim_masters {BUFx4_ASAP7_75t_L}
 set clock_trim_tolerance 8
+# At the patch, a leaf later than the tiles' latest flop by more than the
+# tolerance is fed from a node of its branch within the reach (um), and
+# more late leaves than the limit stop the stage.
+set clock_pull_reach 20
+set clock_pull_limit 6
 set clock_wire_layer M6
 set clock_cell_padding 0
 # The clock-net repair's own limit of 108 um put BUFx2 and BUFx3
