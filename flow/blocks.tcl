@@ -245,3 +245,54 @@ proc place_port_buffers {reach} {
   }
   return $moved
 }
+
+# Grid stacks with an M5 pad that the kit forbids. Where a rail ends
+# inside an M7 strap, pdngen fits the stack to their overlap, and at five
+# cuts the M4-M5 via's pad is 0.336 um wide, an even multiple of the M5
+# width (M5.W.3). The rows beside tile 3 end 6 nm from its edge, inside a
+# VSS strap, which gave 232 such stacks (run 018). Each of those vias
+# loses one cut, as pdngen makes it where the rows end 36 nm from a tile,
+# and the stack's M5 fill shrinks with it.
+proc narrow_m5_pads {} {
+  set block [ord::get_db_block]
+  set m5 [[[ord::get_db] getTech] findLayer M5]
+  set width [$m5 getWidth]
+  set narrowed 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set pads {}
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+        set via [$box getBlockVia]
+        set params [$via getViaParams]
+        if {[$params getTopLayer] ne $m5} continue
+        # pad width across M5, checked up to the kit's maximum of 20 widths
+        set cols [$params getNumCutCols]
+        set step [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+        set pad [expr {$cols * $step - [$params getXCutSpacing] + 2 * [$params getXTopEnclosure]}]
+        if {$pad % (2 * $width) != 0 || $pad > 20 * $width} continue
+        set narrow [$block findVia [$via getName]_narrow]
+        if {$narrow eq "NULL"} {
+          set narrow [odb::dbVia_create $block [$via getName]_narrow]
+          $params setNumCutCols [expr {$cols - 1}]
+          $narrow setViaParams $params
+        }
+        lassign [$box getViaXY] x y
+        odb::dbSBox_create $swire $narrow $x $y [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        dict set pads $x,$y [expr {$pad - $step}]
+        incr narrowed
+      }
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box getWireShapeType] ne "DRCFILL"} continue
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {![dict exists $pads $x,$y]} continue
+        set x1 [expr {$x - [dict get $pads $x,$y] / 2}]
+        odb::dbSBox_create $swire $m5 $x1 [$box yMin] [expr {$x1 + [dict get $pads $x,$y]}] [$box yMax] DRCFILL
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+  return $narrowed
+}

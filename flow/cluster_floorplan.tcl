@@ -543,6 +543,7 @@ pdngen
 foreach obstruction $exits {
   odb::dbObstruction_destroy $obstruction
 }
+puts "Grid vias narrowed for their M5 pad: [narrow_m5_pads]"
 
 # The tiles' abstract leaves a strip of 0.75 um along one side free of
 # obstructions (x 124.625 to 125.376 of the tile), which the top's router
