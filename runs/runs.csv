@@ -103,3 +103,11 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 018,working tree after 1e730c8,ppr_cluster,sign-off,24,11.4,,-5.3,,2,,,,SIGNOFF FAIL: lvs, clocks and levels pass (their pending rows stale); open: routing (2 markers, 4 VSS shorts), ir (VDD 4.75%, VSS 5.26%), drc (72 M5.W.3), slack (hold -5.3 ps on 4 ingress inputs), electrical (71 slew pins at SS); record figures stale
 022,working tree after cc4ed59,ppr_cluster,placement,24,-190.1,-793.7,36.9,,,24713,130324,0.800,run 021's flow with the rows in front of the tiles' descriptor pins left out (9 rows cut; 1897 taps); placed and legalized
 022,working tree after cc4ed59,ppr_cluster,clock tree,24,-257.1,,3.9,,,30354,,,flow's own static IR (uniform activity 0.1; tiles 23.76 mW): north strip worst 5.5 mV (run 021: 14.0 mV at desc7_data[40]); worst VDD 9.3 mV and VSS 8.7 mV over the tiles and the east margin; not routed
+022,a071bde,ppr_cluster,global route,24,-118.6,-6732.2,-18.1,0,,30364,131029,0.804,first pass 780 mm and no overflow
+022,a071bde,ppr_cluster,global route repaired,24,-25.6,-72.4,1.6,,,31635,131175,0.805,3 endpoints on the reset fan-out (sync_rst_n to tile_rst_n[5] to [7]): the synchronizer's output register moved off u_tile0 to the channel east of it while its inverter stayed in the west strip
+022,a285f01,ppr_cluster,route,24,,,,,8,,,,29 rounds in 143 min at 12 threads (peak 39.1 GB); 16192 2863 2103 246 139 112 102 89 85 85 85 22 21 ... 8; 6 M7 spacing between ingress crossings and VSS at y 15.0 (the lower tiles' south edge); 729 mm
+022,a285f01,ppr_cluster,eco,24,-73.1,-204.0,-11.2,,,160003,161973,0.994,routed -73.1 ps on the same 3 reset endpoints (all else met: next +7.8 ps); 13 threshold swaps
+023,a285f01,ppr_cluster,placement,24,-1.8,-2.8,36.9,,,24695,130321,0.800,cells moved off the tiles no longer weigh nets of more than 16 pins (the clock and scan enable); run 022: -190.1 ps
+023,a285f01,ppr_cluster,clock tree,24,-18.5,-44.0,-21.6,,,30464,131040,0.804,run 022: -257.1 ps
+023,a285f01,ppr_cluster,global route,24,-29.4,-203.8,-15.4,0,,30475,131041,0.804,first pass 749 mm (run 022: 780 mm) and no overflow
+023,a285f01,ppr_cluster,global route repaired,24,2.5,0.0,5.0,,,31089,131123,0.805,setup and hold met by the estimate; 614 cells added by the repair (run 022: 1271); not routed
