@@ -49,7 +49,7 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 012,64dd9fc,ppr_cluster,placement,24,-54.3,-108.5,37.6,,,24259,130297,0.800,request register at the channel's middle (-91.1 with it at the unit's end)
 012,0bff1ef,ppr_cluster,clock tree,24,-159.2,-8766.7,3.6,,,29911,131003,0.804,tree estimate 518.7 ps to every flop; tile pins about 219 to 255 ps
 012,0bff1ef,ppr_cluster,global route,24,-392.9,-15361.4,-44.7,39,,29927,,0.804,branches at 474 to 530 ps before rebalancing; repair stopped with EST-0104
-013,8d15cae,ppr_tile,patch,24,,,,,194,,,,patch stage on run 012's ECO database: hold cell on the scan miss and four clock pins to sibling leaves; routes left 485, 480 and 440 (stopped) markers; the fourth (fill kept away from the new cell) 194 after four rounds, stopped; not used
+013,8d15cae,ppr_tile,patch,24,,,,,194,,,,"patch stage on run 012's ECO database: hold cell on the scan miss and four clock pins to sibling leaves; routes left 485, 480 and 440 (stopped) markers; the fourth (fill kept away from the new cell) 194 after four rounds, stopped; not used"
 013,0bff1ef,ppr_tile,sign-off,24,3.7,0.0,-7.6,,0,114859,8229,0.543,OPEN: 25 pass; open slack (hold -7.6 ps) and clocks (slew 82.9 ps on 4 pins); run 012's database
 013,8a9e04b,ppr_cluster,placement,24,-148.5,-596.5,36.8,,,24232,130288,0.800,port buffers beside their ports after stitching; worst config_rst_n to tile 7's stage
 013,8a9e04b,ppr_cluster,clock tree,24,-262.6,-5623.8,2.9,,,29697,130978,0.804,branches 507 to 525 ps after balancing
@@ -65,13 +65,13 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 014,309e4d8,ppr_cluster,global route,24,-220.4,-8759.2,-33.4,255,,30140,131045,0.804,tile pins 264.9 to 280.0 ps; strips and channels 557.7 to 595.5 ps
 014,309e4d8,ppr_cluster,global route repaired,24,-224.0,-5849.9,-26.0,,,31037,131203,0.805,repair completes with the incremental mode's congestion option; 699 buffers on 270 slew and 31 capacitance misses
 014,309e4d8,ppr_cluster,detailed route,24,,,,,234,,,,30 rounds (20445 3909 3018 755 ... 315 234) in 96 minutes; 152 markers over the lower tiles near their edges
-014,309e4d8,ppr_cluster,eco,24,-182.9,-228.2,-48.6,,,161248,162576,0.998,threshold swaps on the routed top; extracted wires, SS and FF in one session; cells and area with fill
+014,309e4d8,ppr_cluster,eco,24,-182.9,-228.2,-48.6,,,161248,162576,0.998,"threshold swaps on the routed top; extracted wires, SS and FF in one session; cells and area with fill"
 015,fb59f2b,ppr_cluster,placement,24,-65.9,-160.0,36.9,,,24653,130311,0.800,M7 adjustment -0.9 at global route; one tie cell a load
 015,fb59f2b,ppr_cluster,clock tree,24,-188.4,-5160.7,3.0,,,30213,131009,0.804,branches balanced to 521.5 ps
 015,fb59f2b,ppr_cluster,global route,24,-109.7,-4643.0,-16.6,0,,30225,131010,0.804,760 mm of wire (run 014: 1012 mm); tile pins 254.4 to 264.9 ps; strips and channels 511.7 to 533.1 ps
 015,fb59f2b,ppr_cluster,global route repaired,24,2.6,0.0,-0.8,,,30814,131097,0.805,391 buffers on 170 slew and 1 capacitance misses; 171 hold buffers; stage in 7 minutes (run 014: 74)
 015,fb59f2b,ppr_cluster,detailed route,24,,,,,205,,,,30 rounds (16155 3517 2908 647 ... 222 205) in 101 minutes; 128 markers over tiles within 3 um of their edges
-015,fb59f2b,ppr_cluster,eco,24,14.4,0.0,-23.7,,,156503,162576,0.998,no swaps needed; extracted wires, SS and FF in one session; cells and area with fill
+015,fb59f2b,ppr_cluster,eco,24,14.4,0.0,-23.7,,,156503,162576,0.998,"no swaps needed; extracted wires, SS and FF in one session; cells and area with fill"
 016,fb59f2b,ppr_cluster,placement,24,-190.5,-962.9,37.8,,,24872,130348,0.800,trial: rows on the tiles' edges left out and two more M7 straps a net in the south strip (not committed)
 016,fb59f2b,ppr_cluster,clock tree,24,-264.3,-10822.7,4.6,,,30490,131052,0.804,trial
 016,fb59f2b,ppr_cluster,global route,24,,,,0,,,,,first pass 782 mm and no overflow; the repair stopped twice at the same gcell with GRT-0228 (edge usage 65535)
@@ -94,13 +94,13 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 020,87ea679,ppr_cluster,clock tree,24,-305.7,-11051.5,4.5,,,30547,131057,0.804,
 020,87ea679,ppr_cluster,global route,24,-243.5,-8361.3,-18.7,0,,30557,131058,0.804,first pass 769 mm and no overflow (run 019: 5)
 020,87ea679,ppr_cluster,global route repaired,24,-67.6,-221.2,2.7,,,31820,131210,0.805,worst a 624 um scan hop from desc7_data[5] to u_cfg.slot_data[263] (20 repeaters); the same stage without the slew margin: -111.5 ps; not routed
-021,b205e61,ppr_cluster,placement,24,-198.7,-1083.5,36.1,,,24909,130351,0.800,run 020's floorplan; scan chains by bands of y (longest scan hop 290 um, run 020: 624 um)
+021,b205e61,ppr_cluster,placement,24,-198.7,-1083.5,36.1,,,24909,130351,0.800,"run 020's floorplan; scan chains by bands of y (longest scan hop 290 um, run 020: 624 um)"
 021,b205e61,ppr_cluster,clock tree,24,-268.2,,4.5,,,,,,
 021,b205e61,ppr_cluster,global route,24,-130.3,-7840.2,-21.2,0,,,,,first pass 780 mm and no overflow
 021,b205e61,ppr_cluster,global route repaired,24,1.1,0.0,4.7,,,31628,131172,0.805,setup and hold met by the estimate; worst cfg_out_ready to u_cfg.reply_count[2]
 018,working tree after 1e730c8,ppr_cluster,eco,24,5.1,0.0,-3.3,,,156491,162576,0.998,routed -1.9 ps; clock trim swapped 4 of 10 delay buffers in channels3 (495.7 to 511.9 ps) and all 6 in north (479.2 to 506.8 ps) against 519.0 ps; 11 threshold swaps
 018,working tree after 1e730c8,ppr_cluster,patch,24,99.0,0.0,0.3,,2,156511,162576,0.998,at TT; 10 hold cells; 292 nets routed again; clock rule taken off 25 nets; no router crash; 2 markers (the route's)
-018,working tree after 1e730c8,ppr_cluster,sign-off,24,11.4,,-5.3,,2,,,,SIGNOFF FAIL: lvs, clocks and levels pass (their pending rows stale); open: routing (2 markers, 4 VSS shorts), ir (VDD 4.75%, VSS 5.26%), drc (72 M5.W.3), slack (hold -5.3 ps on 4 ingress inputs), electrical (71 slew pins at SS); record figures stale
+018,working tree after 1e730c8,ppr_cluster,sign-off,24,11.4,,-5.3,,2,,,,"SIGNOFF FAIL: lvs, clocks and levels pass (their pending rows stale); open: routing (2 markers, 4 VSS shorts), ir (VDD 4.75%, VSS 5.26%), drc (72 M5.W.3), slack (hold -5.3 ps on 4 ingress inputs), electrical (71 slew pins at SS); record figures stale"
 022,working tree after cc4ed59,ppr_cluster,placement,24,-190.1,-793.7,36.9,,,24713,130324,0.800,run 021's flow with the rows in front of the tiles' descriptor pins left out (9 rows cut; 1897 taps); placed and legalized
 022,working tree after cc4ed59,ppr_cluster,clock tree,24,-257.1,,3.9,,,30354,,,flow's own static IR (uniform activity 0.1; tiles 23.76 mW): north strip worst 5.5 mV (run 021: 14.0 mV at desc7_data[40]); worst VDD 9.3 mV and VSS 8.7 mV over the tiles and the east margin; not routed
 022,a071bde,ppr_cluster,global route,24,-118.6,-6732.2,-18.1,0,,30364,131029,0.804,first pass 780 mm and no overflow
@@ -111,3 +111,6 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 023,a285f01,ppr_cluster,clock tree,24,-18.5,-44.0,-21.6,,,30464,131040,0.804,run 022: -257.1 ps
 023,a285f01,ppr_cluster,global route,24,-29.4,-203.8,-15.4,0,,30475,131041,0.804,first pass 749 mm (run 022: 780 mm) and no overflow
 023,a285f01,ppr_cluster,global route repaired,24,2.5,0.0,5.0,,,31089,131123,0.805,setup and hold met by the estimate; 614 cells added by the repair (run 022: 1271); not routed
+022,a285f01,ppr_cluster,patch,24,,,,,785,,,,43 hold cells (34 on reply_mid_data from the tiles); 2 clock leaves pulled; 1 clock leaf copy; a scan-enable pin without access point put its net back in the route; 785 markers after 30 rounds (485 in the west strip); not signed off
+022,a285f01,ppr_cluster,sign-off,24,-73.1,-204.0,-11.2,,8,31627,5086,0.805,"SIGNOFF FAIL, 24 passed, on the ECO database (no patch): ir passes (VDD 1.34%, VSS 1.78%), drc passes, lvs, clocks and levels pass; open: slack (setup on 3 reset endpoints, hold on 15), routing (8 markers), electrical (8 slew pins at SS); record rewritten"
+022,a285f01,ppr_cluster,own checks,24,-73.1,,-18.3,,,,,,"flat timing hold -18.3 ps at FF (func), -8.6 ps (shift); clock insertion 563.2 ps at SS, skew 124.0/100.8/87.0 ps at SS/TT/FF, strip to port 36.3 ps at SS; per-instance IR worst u_tile6 VSS 2.04%; scan shift and four-state reset pass"
