@@ -11,32 +11,19 @@ cluster: interface*, and the design in *Header pre-parser cluster:
 specification*.
 
 The cluster is not signed off. The tile signed off in run 014 (SIGNOFF
-PASS with 27 checks), and every cluster figure below is taken with that
-tile. The latest routed and signed-off top is run 018's (every check
-of sign-off, on its patched database): it passes LVS, the clocks check
-and setup, and misses hold on 4 ingress inputs, slew, routing, DRC and
-the top's drop (see Open misses). Many figures below are still run
-015's, measured before run 018; each names its run.
-Since run 015 the flow has changed in ways that will move these figures:
+PASS with 27 checks, and with 28 under the release bars), and every
+cluster figure below is taken with that tile. The latest routed and
+signed-off top is run 022's (every check of sign-off, on its ECO
+database, since its patch did not route): it passes LVS, the clocks
+check, DRC and the top's static drop, and misses setup on the reset
+fan-out, hold on 15 endpoints, slew on 8 pins and routing by 8 markers
+(see Open misses). Some figures below are still run 015's or run
+018's; each names its run.
 
-* After detailed routing the clock branches are trimmed to the tiles'
-  port registers, and the trunk nets keep the layers' own width (run
-  018).
-* The tiles' pin exits are kept clear of the grid, each tile's open
-  strip is closed on M1 to M6, and M7 is closed 0.45 um inside each
-  configuration edge (run 018).
-* The south strip has two more M7 straps a net, and the rows on the
-  tiles' edges are left out (run 019, with the straps narrowed to
-  0.16 um after it).
-* Every register on a path of a configuration or scan output port, west
-  of the tiles, takes the ports branch of the clock, and the repair at
-  global route works to a slew limit 45% under the kit's and a
-  capacitance limit 10% under it (after run 019).
-
-Runs 018 and 019 stopped at the repair at global route, and no later run
-is recorded, so none of these changes has been routed or signed off.
-Every figure below names its run, and a figure of run 015 is of the
-flow before these changes.
+Run 023, to global route only, moves cells off the tiles without
+weighing the clock and scan enable nets. Its placement read -1.8 ps
+where run 022's read -190.1 ps, and its global route met setup and hold
+by the estimate. It has not been routed.
 
 Pin map
 -------
@@ -309,8 +296,9 @@ late branch loses delay buffers at its root's end in the patch stage.
 Run 015 had only the first two steps.
 
 The figures are from the project's clock insertion check on the
-sign-off netlists and parasitics of run 015's top and run 014's tile,
-with nominal latencies (no derating).
+sign-off netlists and parasitics of run 022's top (its ECO database,
+without the patch) and run 014's tile, with nominal latencies (no
+derating).
 
 .. list-table::
    :header-rows: 1
@@ -322,34 +310,40 @@ with nominal latencies (no derating).
      - FF
    * - cluster pin to a tile's pin, worst
      - 270 ps (plan)
-     - 277.2 ps
-     - 230.1 ps
-     - 204.8 ps
+     - 256.6 ps
+     - 214.0 ps
+     - 191.1 ps
    * - spread of the eight tile pins
      - 30 ps (plan)
-     - 40.5 ps
-     - 41.8 ps
-     - 42.0 ps
+     - 14.9 ps
+     - 21.6 ps
+     - 24.8 ps
    * - tile pin to its latest flop
      - 290 ps (plan)
      - 267.1 ps
      - 215.0 ps
-     - 188.3 ps
+     - 188.4 ps
    * - cluster pin to any flop
      - 595 ps
-     - 557.4 ps
-     - 452.3 ps
-     - 396.7 ps
+     - 563.2 ps
+     - 448.1 ps
+     - 385.8 ps
    * - skew over all flops
      - 100 ps
-     - 123.2 ps
-     - 109.1 ps
-     - 101.5 ps
+     - 124.0 ps
+     - 100.8 ps
+     - 87.0 ps
    * - strip flop to its tile's port register
      - 20 ps
-     - 72.0 ps
-     - 74.3 ps
-     - 76.4 ps
+     - 36.3 ps
+     - 33.8 ps
+     - 42.2 ps
+
+In run 018 the skew at SS was set by one leaf of the central channel,
+whose flops came 29.5 ps after the tiles' latest flop; from run 022 on
+the patch feeds such a leaf from a node nearer its branch's root, which
+run 022's signed-off database does not have. The run-015 figures that
+follow are kept for the history of the branches.
 
 The late tile pins are those of the outer tiles (``u_tile0`` 275.7 ps
 and ``u_tile7`` 277.2 ps at SS), the inner ones reading 236.7 to
@@ -524,15 +518,15 @@ is left out, because the activity comes from a run without cell delays.
      - 0.17 mW
      - 014 tile sign-off
    * - the top's own logic
-     - 43.7 mW
-     - 12.2 mW
-     - 0.08 mW
-     - 015 sign-off
+     - 44.7 mW
+     - 12.3 mW
+     - 0.10 mW
+     - 022 sign-off
    * - cluster, eight tiles and the top
-     - 233.8 mW
+     - 234.8 mW
      -
      - about 1.5 mW
-     - 015 sign-off
+     - 022 sign-off
 
 In the cluster's sign-off each tile counts at the 23.76 mW of its own
 sign-off, which the cluster's sign-off configuration gives it, so the
@@ -543,13 +537,13 @@ The drop limit is 3% of the supply on each rail at 1.25 times peak
 power, in every tile instance, shared as 0.6% in the tile and 1.8% in
 the top at the workload's own power. The tile drops 0.537% (3.76 mV) on
 VDD and 0.503% (3.52 mV) on VSS at 23.76 mW (run 014 tile sign-off).
-The top's own worst points lie in the south strip, outside every tile,
-at 2.11% on VDD and 6.0% on VSS (run 015 sign-off). The VSS figure, 42
-mV, is at a clock buffer in the south strip's top row under tile 0,
-where the current flow places no cells.
+The top's own worst points are 1.34% on VDD (9.38 mV, at a repeater in
+channel 1 beside u_tile0's north-east corner) and 1.78% on VSS (12.5 mV,
+in the south strip under u_tile6), within the top's 1.8% (run 022
+sign-off; run 015: 2.11% and 6.0%).
 
 The drop for each instance at its own position is from the project's
-per-instance analysis of run 015's drop map. It adds the top's worst
+per-instance analysis of run 022's drop map. It adds the top's worst
 drop under the instance's supply pins to the tile's own worst drop and
 scales the sum to 1.25 times peak power. The method is in *Per-instance
 IR drop*, section How the figures are taken. Figures are in % of the
@@ -562,37 +556,32 @@ typical 0.7 V.
      - VDD
      - VSS
    * - ``u_tile0``
-     - 1.83% (12.83 mV)
-     - 1.62% (11.33 mV)
+     - 1.83% (12.84 mV)
+     - 1.63% (11.38 mV)
    * - ``u_tile1``
      - 1.69% (11.85 mV)
      - 1.57% (10.98 mV)
    * - ``u_tile2``
-     - 1.60% (11.21 mV)
-     - 1.69% (11.81 mV)
+     - 1.60% (11.23 mV)
+     - 1.69% (11.84 mV)
    * - ``u_tile3``
-     - 1.64% (11.48 mV)
+     - 1.64% (11.49 mV)
      - 1.56% (10.92 mV)
    * - ``u_tile4``
-     - 1.81% (12.65 mV)
-     - 1.50% (10.50 mV)
+     - 1.82% (12.72 mV)
+     - 1.50% (10.52 mV)
    * - ``u_tile5``
      - 1.52% (10.66 mV)
      - 1.52% (10.63 mV)
    * - ``u_tile6``
-     - 1.70% (11.89 mV)
-     - 2.00% (14.01 mV)
+     - 1.70% (11.91 mV)
+     - 2.04% (14.28 mV)
    * - ``u_tile7``
      - 1.70% (11.90 mV)
-     - 1.71% (11.99 mV)
+     - 1.71% (12.00 mV)
 
 Every instance is within the limit on both rails. The worst is
-``u_tile6`` on VSS, in the south-east corner, 63.4 um from its nearest
-VSS feed point. These figures are of run 015's grid, which had neither
-the south strip's extra straps nor the empty rows. With both (at 0.288
-um straps) the grid rebuilt on run 014's placement gave the top a worst
-of 9.4 mV on VDD and 11.7 mV on VSS in sign-off's checks. The current 0.16 um
-straps and the per-instance drop on them have not been measured.
+``u_tile6`` on VSS, in the south-east corner (2.04%; run 015: 2.00%).
 
 Routing layers
 --------------
@@ -611,28 +600,28 @@ M1 to M6, and M7 for 0.45 um inside the configuration edge (since run
    :header-rows: 1
 
    * - layer
-     - top, run 015 sign-off
+     - top, run 022 sign-off
      - one tile, run 014 sign-off
    * - M1
      - none
      - none
    * - M2
-     - 74.3 mm
+     - 96.1 mm
      - 104.2 mm
    * - M3
-     - 143.9 mm
+     - 164.1 mm
      - 208.6 mm
    * - M4
-     - 88.5 mm
+     - 89.6 mm
      - 155.8 mm
    * - M5
-     - 61.3 mm
+     - 76.0 mm
      - 123.0 mm
    * - M6
-     - 39.2 mm
+     - 40.9 mm
      - 61.7 mm
    * - M7
-     - 299.5 mm
+     - 262.6 mm
      - none
    * - M8, M9
      - none
@@ -657,56 +646,50 @@ latest figure.
    * - check
      - figure
      - run
-   * - routing
-     - 2 router markers (M4 spacing) outside the west edges of u_tile0
-       and u_tile4, and 4 shorts between VSS and the lower tiles'
-       obstructions on M2 at their south edges
-     - 018 sign-off
+   * - setup
+     - -73.1 ps at SS on 3 endpoints of the reset fan-out
+       (``sync_rst_n`` to ``tile_rst_n[5]`` to ``[7]``); every other
+       endpoint met
+     - 022 sign-off
    * - hold
-     - -5.3 ps at FF on 4 ingress inputs (``ing0_data[400]`` to its
-       register), with setup met (+11.4 ps at SS)
-     - 018 sign-off
+     - -11.2 ps at FF on 15 endpoints (``u_tile4/cfg_rsp_rdata[12]`` to
+       ``reply_mid_data[140]``), which the patch was to mend
+     - 022 sign-off
+   * - routing
+     - 8 router markers: 6 M7 spacing between ingress crossings and
+       VSS at the lower tiles' south edge, 1 M3 spacing on the south
+       edge, 1 M6 short at u_tile0's east edge
+     - 022 sign-off
    * - slew
-     - 71 pins over the slew limit at SS (worst 0.547 ns against
-       320 ps), 37 at TT and 16 at FF, on long nets of the top's reply
-       and request registers and repeaters
-     - 018 sign-off
-   * - static drop, top
-     - 4.75% on VDD (north strip over u_tile7) and 5.26% on VSS (south
-       strip's top row) against 1.8%
-     - 018 sign-off
-   * - DRC
-     - 72 markers of one rule (M5.W.3) at the M5 pads of one VSS strap's
-       via stacks beside u_tile3
-     - 018 sign-off
+     - 8 pins over the slew limit at SS (worst 393.1 ps against 320 ps),
+       7 at TT and 7 at FF, on request registers' long nets
+     - 022 sign-off
    * - flat timing
-     - func hold -0.7 ps at SS and -26.5 ps at FF, shift hold -25.0 ps
-       at FF, with setup met (+5.5 ps at SS); not run on run 018
-     - 015, project's check
+     - func hold -18.3 ps at FF (``u_tile4/cfg_rsp_rdata[12]`` to
+       ``reply_mid_data[140]``) and setup -73.1 ps at SS (the reset
+       fan-out); shift hold -8.6 ps at FF
+     - 022, project's check
    * - clock insertion
-     - skew over all flops 110.9 ps (100) and strip flop to its tile's
-       port register 28.6 ps (20) at SS; tile pin 249.4 ps and any flop
-       545.8 ps are met; TT and FF not run
-     - 018, project's check
+     - skew over all flops 124.0 ps at SS (100), 100.8 ps at TT and
+       87.0 ps at FF; strip flop to its tile's port register 36.3 ps at
+       SS and 42.2 ps at FF (20); tile pin 256.6 ps and any flop
+       563.2 ps are met
+     - 022, project's check
 
-Run 018's sign-off passed LVS, the clocks check (port skew and clock-pin
-slew) and the levels check. The patch stage, with the clock rule taken
-off every net before its router, routed and wrote its database (10 hold
-cells, no crash). It read the 4 ingress hold misses as met, because it
-read the constraints before the parasitics and so counted the port
-budgets from another register than sign-off; the flow now reads them
-after. Runs 019 to 021 (the south strip's grid, the ports branch, the
-repair's slew margin, scan chains by bands) were not signed off.
+Run 022's sign-off passed LVS, DRC, the clocks check (port skew and
+clock-pin slew), the levels check and the top's static drop (VDD 1.34%,
+VSS 1.78%, at most 1.8%). Its patch stage put 43 hold cells on the
+routed database and pulled two late clock leaves, but its route ended
+at 785 markers, so the finish stage took the ECO database.
 
 Not checked
 -----------
 
-* Run 018's sign-off ran every check; the kit has no antenna rules, so
-  antenna had nothing to judge. Many figures in this note are still run
-  015's, whose sign-off ran the placement, routing, power, IR and timing
-  checks only; each names its run.
-* Nothing of the flow after run 018 has been routed or signed off. Runs
-  019 to 021 stopped at the repair at global route.
+* Run 022's sign-off ran every check; the kit has no antenna rules, so
+  antenna had nothing to judge. Its DRC ran on 337 of the die's 1,682
+  windows, sign-off's default sample.
+* The patch of run 022 and everything of run 023 after its global route
+  have not been routed or signed off.
 * LVS is only sign-off's own check, which extracts the GDS and compares
   every instance pin with the database, taking the kit's cells as right.
   The netlist is compared with the RTL by equivalence. No other LVS was
@@ -718,8 +701,6 @@ Not checked
 * The IR drop is static only, with the bumps as ideal feed points. No
   dynamic drop and no bump or package resistance was analysed.
 * Power was measured for one workload at TT.
-* The top's scan shift and four-state reset simulations ran on run
-  014's netlists, not on run 015's.
 * Scan was checked by a shift simulation through every chain only. No
   test patterns, capture timing or fault coverage were produced.
 * The hand-off views of the cluster (abstract, timing models,
