@@ -121,7 +121,6 @@ Drop map
    * - ppr_cluster_ir.png
      - The top's static drop on VDD (above) and VSS (below), the worst
        cell pin in each 2-pixel square, with the tile outlines and the
-       feed points under the bumps, drawn by scripts/ir_picture.py. The
-       tiles drew no current in that run, so the map holds the top's own
-       47.2 mW alone and is not a per-instance result.
-     - build/signoff/ppr_cluster/ir of run 011
+       feed points under the bumps, drawn by scripts/ir_picture.py
+       (``make ir-table``), with every tile drawing its 23.76 mW.
+     - sign-off's ir folder of run 022
