@@ -84,7 +84,9 @@ markers), so the database signed off has no patch.
   simulation passes on the RTL, the tile's netlist and run 022's top
   netlist. SLVT share 5.60% passed (run 011).
 * Hand-off: `make handoff` writes both levels' views and fails unless
-  the tile's views are those that the cluster's sign-off read.
+  the tile's views are those that the cluster's sign-off read. With run
+  022's sign-off record it wrote both levels' views, and the manifest
+  names that record's verdict (FAIL).
 
 ## Targets and results
 
