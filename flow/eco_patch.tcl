@@ -247,9 +247,39 @@ foreach inst $locked {
 }
 
 # The touched nets lose their wires and are routed again among the rest,
-# and so do the nets of the cells beside each new one: a new cell next to
-# a pin whose wire stays can leave that pin no access point (DRT-1231 on
-# a neighbour's scan enable, run 013).
+# and so do the short nets of the cells beside each new one: a new cell
+# next to a pin whose wire stays can leave that pin no access point
+# (DRT-1231 on a neighbour's scan enable, run 013). A neighbour's net of
+# more than patch_neighbour_pins pins (clock leaves, scan enables), or
+# one whose pins span more than patch_neighbour_span um, keeps its
+# wires (0: no limit). In run 022's patch such nets
+# were 390 of the 678 routed again, and 494 of the 785 markers that the
+# router could not clear lay on them alone, most of them over 20 um from
+# any new cell (two such nets of 3 pins, 40 um long, taken onto one M7
+# track in the central channel, gave 48 markers). A pin left without
+# access by this is caught by the router's retry below.
+proc neighbour_net_kept {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {$::patch_neighbour_pins > 0 && [llength $xs] / 2 > $::patch_neighbour_pins} { return 1 }
+  if {$::patch_neighbour_span > 0} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > $::patch_neighbour_span} { return 1 }
+  }
+  return 0
+}
 proc neighbour_nets {inst reach} {
   set block [ord::get_db_block]
   set box [$inst getBBox]
@@ -265,7 +295,9 @@ proc neighbour_nets {inst reach} {
       set net [$iterm getNet]
       # Nets with a non-default rule (the clock trunks) keep their wires,
       # since their pins do not move.
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL"} { lappend nets $net }
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} continue
+      if {[neighbour_net_kept $net]} continue
+      lappend nets $net
     }
   }
   return $nets

@@ -217,6 +217,11 @@ set hold_patch_margin 0
 # than on the tile's view (run 018).
 set hold_patch_tile_margin 8
 set hold_patch_limit 300
+# Nets of the cells beside a new one are routed again only when short:
+# at most this many pins and this span (um) of their pins
+# (flow/eco_patch.tcl, from run 022's patch).
+set patch_neighbour_pins 8
+set patch_neighbour_span 20
 # port buffers moved beside their ports once the scan chains are stitched
 set port_buffers_at_ports 1
 set port_buffer_reach 50

@@ -107,6 +107,10 @@ set clock_patch_buffer BUFx8_ASAP7_75t_SL
 set hold_patch_margin 0
 set hold_patch_tile_margin 0
 set hold_patch_limit 40
+# Nets of the cells beside a new one: every one is routed again (0: no
+# limit on pins or span), as in run 014.
+set patch_neighbour_pins 0
+set patch_neighbour_span 0
 # port buffers moved beside their ports once the scan chains are stitched
 set port_buffers_at_ports 0
 set port_buffer_reach 50
