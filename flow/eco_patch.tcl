@@ -253,8 +253,8 @@ foreach inst $locked {
 # more than patch_neighbour_pins pins (clock leaves, scan enables), or
 # one whose pins span more than patch_neighbour_span um, keeps its
 # wires (0: no limit). In run 022's patch such nets
-# were 390 of the 678 routed again, and 494 of the 785 markers that the
-# router could not clear lay on them alone, most of them over 20 um from
+# were 390 of the 678 routed again, and 614 of the 785 markers that the
+# router could not clear lay on them alone, 271 of them over 20 um from
 # any new cell (two such nets of 3 pins, 40 um long, taken onto one M7
 # track in the central channel, gave 48 markers). A pin left without
 # access by this is caught by the router's retry below.
@@ -305,6 +305,91 @@ proc neighbour_nets {inst reach} {
 foreach inst $new_cells {
   lappend touched_nets {*}[neighbour_nets $inst 1.0]
 }
+# Markers that the detailed route left (patch_route_markers): the signal
+# net of each is routed again with the patch. Where the marker is a
+# spacing one between that net and a supply strap, the net's track beside
+# the strap is blocked around the marker while the router runs, and the
+# blockage goes again afterwards. Run 022's route left 6 such markers on
+# M7, each an ingress crossing climbing to M7 on the track 0.04 um beside
+# the end of a south strip strap (0.16 um wide, so 0.072 um apart by the
+# kit's spacing table) just under the lower tiles' edge; the route's
+# later rounds had not moved them.
+proc route_markers {file} {
+  if {![file exists $file]} {
+    utl::error FLW 75 "no marker report $file"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set markers {}
+  foreach {- type sources x1 y1 x2 y2 layer} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    lappend markers [list $type $sources $x1 $y1 $x2 $y2 $layer]
+  }
+  set count [llength [regexp -all -inline {violation type} $text]]
+  if {$count != [llength $markers]} {
+    utl::error FLW 76 "$file: [llength $markers] of $count markers read"
+  }
+  return $markers
+}
+set blockages {}
+if {$patch_route_markers} {
+  set tech [[ord::get_db] getTech]
+  set marker_file [expr {$eco_reroute ? "$build/6_eco_drc.rpt" : "$build/5_route_drc.rpt"}]
+  foreach marker [route_markers $marker_file] {
+    lassign $marker type sources x1 y1 x2 y2 layer_name
+    set signal {}
+    set supply {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 77 "marker net $name not in the design"
+      }
+      if {[$net getSigType] in {POWER GROUND}} {
+        lappend supply $net
+      } else {
+        lappend signal $net
+      }
+    }
+    if {![llength $signal]} {
+      puts "Patch: marker $type on $layer_name at $x1 $y1 has no signal net, left as it is"
+      continue
+    }
+    # A net of many pins, such as a scan enable, is not routed again whole
+    # for one marker, for the reason given above for the neighbours' nets.
+    set many [lsearch -all -inline -not [lmap net $signal {expr {$patch_neighbour_pins > 0 && [llength [$net getITerms]] > $patch_neighbour_pins}}] 0]
+    if {[llength $many]} {
+      puts "Patch: marker $type on $layer_name at $x1 $y1 is on a net of over $patch_neighbour_pins pins, left as it is"
+      continue
+    }
+    lappend touched_nets {*}$signal
+    set blocked ""
+    if {$type eq "Metal Spacing" && [llength $signal] == 1 && [llength $supply] == 1} {
+      set layer [$tech findLayer $layer_name]
+      set width [$layer getWidth]
+      set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+      lassign [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}] bx1 by1 bx2 by2
+      set along [expr {round(0.1 * $dbu)}]
+      foreach swire [[lindex $supply 0] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+          if {$vertical && [$box yMin] < $by2 && [$box yMax] > $by1} {
+            if {[$box xMax] == $bx1} { set blocked [list $bx1 [expr {$by1 - $along}] [expr {$bx2 + $width}] [expr {$by2 + $along}]] }
+            if {[$box xMin] == $bx2} { set blocked [list [expr {$bx1 - $width}] [expr {$by1 - $along}] $bx2 [expr {$by2 + $along}]] }
+          }
+          if {!$vertical && [$box xMin] < $bx2 && [$box xMax] > $bx1} {
+            if {[$box yMax] == $by1} { set blocked [list [expr {$bx1 - $along}] $by1 [expr {$bx2 + $along}] [expr {$by2 + $width}]] }
+            if {[$box yMin] == $by2} { set blocked [list [expr {$bx1 - $along}] [expr {$by1 - $width}] [expr {$bx2 + $along}] $by2] }
+          }
+        }
+      }
+      if {$blocked ne ""} {
+        lappend blockages [odb::dbObstruction_create $block $layer {*}$blocked]
+      }
+    }
+    puts "Patch: marker $type on $layer_name at $x1 $y1: [join [lmap net $signal {$net getName}] {, }] routed again[expr {$blocked ne {} ? {, its track beside the strap blocked} : {}}]"
+  }
+}
 proc reroute {net} {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -345,6 +430,9 @@ for {set round 1} {1} {incr round} {
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   puts "Patch: $pin_name has no access point, [[$iterm getNet] getName] routed again"
   reroute [$iterm getNet]
+}
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
 }
 # Markers left: a full reroute on the incremental route's guides did not
 # clear them either (run 013: 480 after 30 rounds), so the stage reports

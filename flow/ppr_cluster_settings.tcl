@@ -221,7 +221,11 @@ set hold_patch_limit 300
 # at most this many pins and this span (um) of their pins
 # (flow/eco_patch.tcl, from run 022's patch).
 set patch_neighbour_pins 8
+# The routed markers' signal nets are routed again in the patch, and a
+# spacing marker's track beside a strap is blocked meanwhile
+# (flow/eco_patch.tcl, from run 022's six M7 markers).
 set patch_neighbour_span 20
+set patch_route_markers 1
 # port buffers moved beside their ports once the scan chains are stitched
 set port_buffers_at_ports 1
 set port_buffer_reach 50

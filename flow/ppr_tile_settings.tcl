@@ -111,6 +111,8 @@ set hold_patch_limit 40
 # limit on pins or span), as in run 014.
 set patch_neighbour_pins 0
 set patch_neighbour_span 0
+# The routed markers are left to sign-off (the tile's route left none).
+set patch_route_markers 0
 # port buffers moved beside their ports once the scan chains are stitched
 set port_buffers_at_ports 0
 set port_buffer_reach 50
