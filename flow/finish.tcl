@@ -3,9 +3,33 @@ source flow/load.tcl
 source flow/checks.tcl
 source flow/blocks.tcl
 
-# The ECO stage's database, or an earlier one (FINISH_SOURCE) for a first
-# look at sign-off while the later stages run
-set source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "6_1_patch"}]
+# The patch's database, unless its route left more router markers than
+# the ECO's database has, or an earlier one (FINISH_SOURCE) for a first
+# look at sign-off while the later stages run. The patch's route on a
+# routed top did not converge twice: 785 markers against the ECO's 8
+# (run 022) and 189 against 11 (run 023), and sign-off took the ECO
+# database both times.
+proc marker_count {file} {
+  if {![file exists $file]} {
+    utl::error FLW 78 "no marker report $file"
+  }
+  set handle [open $file]
+  set count [llength [regexp -all -inline {violation type} [read $handle]]]
+  close $handle
+  return $count
+}
+if {[info exists ::env(FINISH_SOURCE)]} {
+  set source $::env(FINISH_SOURCE)
+} else {
+  set source 6_1_patch
+  set patch_markers [marker_count $build/6_1_patch_drc.rpt]
+  set eco_markers [marker_count [expr {$eco_reroute ? "$build/6_eco_drc.rpt" : "$build/5_route_drc.rpt"}]]
+  if {$patch_markers > $eco_markers} {
+    utl::warn FLW 79 "the patch left $patch_markers router markers against the ECO's $eco_markers: finishing from the ECO's database"
+    set source 6_eco
+  }
+}
+puts "Finish from $source"
 read_db $build/$source.odb
 
 # Pads narrowed here too, for a database floorplanned before the

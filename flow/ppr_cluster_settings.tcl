@@ -221,11 +221,16 @@ set hold_patch_limit 300
 # at most this many pins and this span (um) of their pins
 # (flow/eco_patch.tcl, from run 022's patch).
 set patch_neighbour_pins 8
-# The routed markers' signal nets are routed again in the patch, and a
-# spacing marker's track beside a strap is blocked meanwhile
-# (flow/eco_patch.tcl, from run 022's six M7 markers).
 set patch_neighbour_span 20
-set patch_route_markers 1
+# The routed markers' signal nets are not routed again in the patch
+# (flow/eco_patch.tcl). Run 023's patch did so for its 7 M7 markers at
+# the south strip straps' ends, with each offending track blocked: the 7
+# ingress crossings, which run from the south edge to the upper tiles
+# mostly on M7 over the lower ones, came back with 100 markers on them,
+# most of them M7 shorts with the crossings that they met over the
+# tiles, and the blockages stood closer than 0.072 um to the next
+# tracks' crossings (6 more).
+set patch_route_markers 0
 # port buffers moved beside their ports once the scan chains are stitched
 set port_buffers_at_ports 1
 set port_buffer_reach 50
