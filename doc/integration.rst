@@ -13,17 +13,13 @@ specification*.
 The cluster is not signed off. The tile signed off in run 014 (SIGNOFF
 PASS with 27 checks, and with 28 under the release bars), and every
 cluster figure below is taken with that tile. The latest routed and
-signed-off top is run 022's (every check of sign-off, on its ECO
-database, since its patch did not route): it passes LVS, the clocks
-check, DRC and the top's static drop, and misses setup on the reset
-fan-out, hold on 15 endpoints, slew on 8 pins and routing by 8 markers
-(see Open misses). Some figures below are still run 015's or run
-018's; each names its run.
-
-Run 023, to global route only, moves cells off the tiles without
-weighing the clock and scan enable nets. Its placement read -1.8 ps
-where run 022's read -190.1 ps, and its global route met setup and hold
-by the estimate. It has not been routed.
+signed-off top is run 023's (every check of sign-off, on its ECO
+database, since its patch's route did not converge): it meets setup at
+every corner, DRC and the top's static drop, and misses hold on 4
+endpoints by up to 2.5 ps, clock-pin slew on the 2 reset synchronizer
+flops, LVS by one short, slew on 5 pins and routing by 11 markers (see
+Open misses). Some figures below are still run 015's, run 018's or run
+022's; each names its run.
 
 Pin map
 -------
@@ -271,7 +267,7 @@ Clock
 -----
 
 There is one clock, ``clk``, in both modes. It enters on M5 at the
-middle of the south edge. The top's tree is our own and follows the
+middle of the south edge. The top's tree is the project's own and follows the
 specification, section Clock tree. A root buffer at the pin drives the
 south strip's branch and a trunk up the central side channel to the
 die's centre. A spine runs from there along the channel between the
@@ -284,8 +280,8 @@ branch of their own. The trunk, the spine and the tile branches run on
 M6 and M7 with double spacing. Each tile has its own tree from its pin.
 
 The limit is 595 ps of insertion from the cluster's pin to any flop,
-with skew within 100 ps. We planned 270 ps to a tile's pin and 290 ps
-inside the tile. Every branch is balanced to the tiles' port registers,
+with skew within 100 ps. The plan gives 270 ps to a tile's pin and
+290 ps inside the tile. Every branch is balanced to the tiles' port registers,
 counting a tile branch as its pin latency plus the tile's own insertion
 (262.6 ps at SS in the timing model of run 014's tile). The flow adds
 delay buffers ahead of each branch root after the tree on estimated
@@ -296,7 +292,7 @@ late branch loses delay buffers at its root's end in the patch stage.
 Run 015 had only the first two steps.
 
 The figures are from the project's clock insertion check on the
-sign-off netlists and parasitics of run 022's top (its ECO database,
+sign-off netlists and parasitics of run 023's top (its ECO database,
 without the patch) and run 014's tile, with nominal latencies (no
 derating).
 
@@ -310,14 +306,14 @@ derating).
      - FF
    * - cluster pin to a tile's pin, worst
      - 270 ps (plan)
-     - 256.6 ps
-     - 214.0 ps
-     - 191.1 ps
+     - 253.7 ps
+     - 211.3 ps
+     - 188.6 ps
    * - spread of the eight tile pins
      - 30 ps (plan)
-     - 14.9 ps
-     - 21.6 ps
-     - 24.8 ps
+     - 14.0 ps
+     - 20.8 ps
+     - 24.0 ps
    * - tile pin to its latest flop
      - 290 ps (plan)
      - 267.1 ps
@@ -325,25 +321,27 @@ derating).
      - 188.4 ps
    * - cluster pin to any flop
      - 595 ps
-     - 563.2 ps
-     - 448.1 ps
-     - 385.8 ps
+     - 526.7 ps
+     - 426.8 ps
+     - 377.0 ps
    * - skew over all flops
      - 100 ps
-     - 124.0 ps
-     - 100.8 ps
-     - 87.0 ps
+     - 89.3 ps
+     - 81.2 ps
+     - 79.9 ps
    * - strip flop to its tile's port register
      - 20 ps
-     - 36.3 ps
-     - 33.8 ps
-     - 42.2 ps
+     - -42.4 ps
+     - -32.4 ps
+     - 38.0 ps
 
-In run 018 the skew at SS was set by one leaf of the central channel,
-whose flops came 29.5 ps after the tiles' latest flop; from run 022 on
-the patch feeds such a leaf from a node nearer its branch's root, which
-run 022's signed-off database does not have. The run-015 figures that
-follow are kept for the history of the branches.
+Run 023 is the first top to meet the skew over all flops at every
+corner (run 022: 124.0 ps at SS); the strip flops still miss their
+tiles' port registers, early at SS and TT and late at FF. In run 018
+the skew at SS was set by one leaf of the central channel, whose flops
+came 29.5 ps after the tiles' latest flop; from run 022 on the patch
+feeds such a leaf from a node nearer its branch's root. The run-015
+figures that follow are kept for the history of the branches.
 
 The late tile pins are those of the outer tiles (``u_tile0`` 275.7 ps
 and ``u_tile7`` 277.2 ps at SS), the inner ones reading 236.7 to
@@ -416,7 +414,7 @@ relies on a class.
 Sign-off bounds the wire from ``rst_n`` to the synchronizer's first
 stage to one period, and run 015 met the bound by 701.6 ps at SS. The
 project's four-state reset simulation, in which no control output may
-be unknown after reset, passes on run 014's top netlist with the
+be unknown after reset, passes on run 023's top netlist with the
 tile's.
 
 Configuration link
@@ -523,10 +521,10 @@ is left out, because the activity comes from a run without cell delays.
      - 0.10 mW
      - 022 sign-off
    * - cluster, eight tiles and the top
-     - 234.8 mW
+     - 234.9 mW
      -
      - about 1.5 mW
-     - 022 sign-off
+     - 023 sign-off
 
 In the cluster's sign-off each tile counts at the 23.76 mW of its own
 sign-off, which the cluster's sign-off configuration gives it, so the
@@ -537,13 +535,15 @@ The drop limit is 3% of the supply on each rail at 1.25 times peak
 power, in every tile instance, shared as 0.6% in the tile and 1.8% in
 the top at the workload's own power. The tile drops 0.537% (3.76 mV) on
 VDD and 0.503% (3.52 mV) on VSS at 23.76 mW (run 014 tile sign-off).
-The top's own worst points are 1.34% on VDD (9.38 mV, at a repeater in
-channel 1 beside u_tile0's north-east corner) and 1.78% on VSS (12.5 mV,
-in the south strip under u_tile6), within the top's 1.8% (run 022
-sign-off; run 015: 2.11% and 6.0%).
+The top's own worst points are 1.68% on VDD (11.8 mV, at a clock
+buffer in the channel east of u_tile4, (432.1, 167.7) um) and 1.80% on
+VSS (12.6 mV, in the south strip under u_tile6, (551.2, 5.9) um),
+within the top's 1.8% (run 023 sign-off; run 022: 1.34% and 1.78%; run
+015: 2.11% and 6.0%). The VSS figure is 1.7991%, 0.001 points under
+the limit.
 
 The drop for each instance at its own position is from the project's
-per-instance analysis of run 022's drop map. It adds the top's worst
+per-instance analysis of run 023's drop map. It adds the top's worst
 drop under the instance's supply pins to the tile's own worst drop and
 scales the sum to 1.25 times peak power. The method is in *Per-instance
 IR drop*, section How the figures are taken. Figures are in % of the
@@ -557,7 +557,7 @@ typical 0.7 V.
      - VSS
    * - ``u_tile0``
      - 1.83% (12.84 mV)
-     - 1.63% (11.38 mV)
+     - 1.62% (11.37 mV)
    * - ``u_tile1``
      - 1.69% (11.85 mV)
      - 1.57% (10.98 mV)
@@ -569,16 +569,16 @@ typical 0.7 V.
      - 1.56% (10.92 mV)
    * - ``u_tile4``
      - 1.82% (12.72 mV)
-     - 1.50% (10.52 mV)
+     - 1.50% (10.51 mV)
    * - ``u_tile5``
-     - 1.52% (10.66 mV)
-     - 1.52% (10.63 mV)
+     - 1.52% (10.67 mV)
+     - 1.52% (10.64 mV)
    * - ``u_tile6``
      - 1.70% (11.91 mV)
-     - 2.04% (14.28 mV)
+     - 2.04% (14.30 mV)
    * - ``u_tile7``
      - 1.70% (11.90 mV)
-     - 1.71% (12.00 mV)
+     - 1.72% (12.01 mV)
 
 Every instance is within the limit on both rails. The worst is
 ``u_tile6`` on VSS, in the south-east corner (2.04%; run 015: 2.00%).
@@ -600,28 +600,28 @@ M1 to M6, and M7 for 0.45 um inside the configuration edge (since run
    :header-rows: 1
 
    * - layer
-     - top, run 022 sign-off
+     - top, run 023 route
      - one tile, run 014 sign-off
    * - M1
      - none
      - none
    * - M2
-     - 96.1 mm
+     - 90.8 mm
      - 104.2 mm
    * - M3
-     - 164.1 mm
+     - 154.4 mm
      - 208.6 mm
    * - M4
-     - 89.6 mm
+     - 84.6 mm
      - 155.8 mm
    * - M5
-     - 76.0 mm
+     - 68.0 mm
      - 123.0 mm
    * - M6
-     - 40.9 mm
+     - 39.0 mm
      - 61.7 mm
    * - M7
-     - 262.6 mm
+     - 261.4 mm
      - none
    * - M8, M9
      - none
@@ -646,50 +646,55 @@ latest figure.
    * - check
      - figure
      - run
-   * - setup
-     - -73.1 ps at SS on 3 endpoints of the reset fan-out
-       (``sync_rst_n`` to ``tile_rst_n[5]`` to ``[7]``); every other
-       endpoint met
-     - 022 sign-off
    * - hold
-     - -11.2 ps at FF on 15 endpoints (``u_tile4/cfg_rsp_rdata[12]`` to
-       ``reply_mid_data[140]``), which the patch was to mend
-     - 022 sign-off
+     - -2.5 ps at FF on 4 endpoints (``tile_ing_data[2283]`` to
+       ``tile_ing_data[1558]`` on the scan path, and three others),
+       which the patch mends but whose route does not converge
+     - 023 sign-off
+   * - clock-pin slew
+     - 68.2 ps at TT (60) on the 2 flops of the reset synchronizer at
+       the end of a west leaf; the patch copies that leaf
+     - 023 sign-off
+   * - LVS
+     - 1 short, VSS to ``u_ingress5.out_valid`` on V6 over u_tile4's
+       south edge (354.5, 16.7), the router's M6 marker there
+     - 023 sign-off
    * - routing
-     - 8 router markers: 6 M7 spacing between ingress crossings and
-       VSS at the lower tiles' south edge, 1 M3 spacing on the south
-       edge, 1 M6 short at u_tile0's east edge
-     - 022 sign-off
+     - 11 router markers: 7 M7 spacing between ingress crossings and
+       VSS at the south strip straps' ends (the lower tiles' south
+       edge), 2 M3 spacing of scan-enable nets with VSS at the west and
+       east edges, 2 M6 of ``u_ingress5.out_valid`` over u_tile4
+     - 023 sign-off
    * - slew
-     - 8 pins over the slew limit at SS (worst 393.1 ps against 320 ps),
-       7 at TT and 7 at FF, on request registers' long nets
-     - 022 sign-off
+     - 5 pins over the slew limit at SS (worst 394.5 ps against 320 ps),
+       4 at TT and 4 at FF, at the far ends of long nets from the
+       middle channel to the south strip
+     - 023 sign-off
    * - flat timing
-     - func hold -18.3 ps at FF (``u_tile4/cfg_rsp_rdata[12]`` to
-       ``reply_mid_data[140]``) and setup -73.1 ps at SS (the reset
-       fan-out); shift hold -8.6 ps at FF
-     - 022, project's check
+     - func hold -8.8 ps at FF (``u_tile7/cfg_rsp_rdata[19]`` to
+       ``reply_mid_data[243]``); shift hold -2.5 ps at FF; setup met
+     - 023, project's check
    * - clock insertion
-     - skew over all flops 124.0 ps at SS (100), 100.8 ps at TT and
-       87.0 ps at FF; strip flop to its tile's port register 36.3 ps at
-       SS and 42.2 ps at FF (20); tile pin 256.6 ps and any flop
-       563.2 ps are met
-     - 022, project's check
+     - strip flop to its tile's port register -42.4 ps at SS, -32.4 ps
+       at TT and 38.0 ps at FF (20); tile pin 253.7 ps, any flop
+       526.7 ps and skew over all flops (89.3 ps at SS) are met
+     - 023, project's check
 
-Run 022's sign-off passed LVS, DRC, the clocks check (port skew and
-clock-pin slew), the levels check and the top's static drop (VDD 1.34%,
-VSS 1.78%, at most 1.8%). Its patch stage put 43 hold cells on the
-routed database and pulled two late clock leaves, but its route ended
-at 785 markers, so the finish stage took the ECO database.
+Run 023's sign-off passed DRC, setup at every corner, the levels check,
+the clocks check's port skew and the top's static drop (VDD 1.68%, VSS
+1.80%, at most 1.8%). Its patch stage put 20 hold cells and one clock
+leaf copy on the routed database; its route ended at 189 markers, and
+a second patch without the routed markers' nets at 92, so the finish
+stage took the ECO database (11 markers).
 
 Not checked
 -----------
 
-* Run 022's sign-off ran every check; the kit has no antenna rules, so
+* Run 023's sign-off ran every check; the kit has no antenna rules, so
   antenna had nothing to judge. Its DRC ran on 337 of the die's 1,682
   windows, sign-off's default sample.
-* The patch of run 022 and everything of run 023 after its global route
-  have not been routed or signed off.
+* The patched databases of runs 022 and 023 were not signed off, since
+  their routes did not converge.
 * LVS is only sign-off's own check, which extracts the GDS and compares
   every instance pin with the database, taking the kit's cells as right.
   The netlist is compared with the RTL by equivalence. No other LVS was

@@ -114,3 +114,9 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 022,a285f01,ppr_cluster,patch,24,,,,,785,,,,43 hold cells (34 on reply_mid_data from the tiles); 2 clock leaves pulled; 1 clock leaf copy; a scan-enable pin without access point put its net back in the route; 785 markers after 30 rounds (485 in the west strip); not signed off
 022,a285f01,ppr_cluster,sign-off,24,-73.1,-204.0,-11.2,,8,31627,5086,0.805,"SIGNOFF FAIL, 24 passed, on the ECO database (no patch): ir passes (VDD 1.34%, VSS 1.78%), drc passes, lvs, clocks and levels pass; open: slack (setup on 3 reset endpoints, hold on 15), routing (8 markers), electrical (8 slew pins at SS); record rewritten"
 022,a285f01,ppr_cluster,own checks,24,-73.1,,-18.3,,,,,,"flat timing hold -18.3 ps at FF (func), -8.6 ps (shift); clock insertion 563.2 ps at SS, skew 124.0/100.8/87.0 ps at SS/TT/FF, strip to port 36.3 ps at SS; per-instance IR worst u_tile6 VSS 2.04%; scan shift and four-state reset pass"
+023,a285f01,ppr_cluster,detailed route,24,4.8,0.0,-2.5,,11,,,,"180 min at 12 threads (peak 31.4 GB); 7 M7 spacing at the south strip straps' ends, 2 M3 spacing on scan-enable nets, 2 M6 markers of u_ingress5.out_valid over u_tile4"
+023,a285f01,ppr_cluster,eco,24,5.3,0.0,-2.5,,11,,,,8 threshold swaps
+023,07ce8c6,ppr_cluster,patch,24,,,,,189,,,,"20 hold cells and 1 clock leaf copy; 280 nets routed again, the 7 M7 markers' crossings and u_ingress5.out_valid among them (100 markers on those nets); not signed off"
+023,58ef83c,ppr_cluster,patch,24,,,,,92,,,,"the same patch without the routed markers' nets (272 nets); 81 new markers beside the hold cells in the south strip and the channel east of u_tile4; not signed off"
+023,a285f01,ppr_cluster,sign-off,24,5.7,0.0,-2.5,,11,,5034,,"SIGNOFF FAIL, 24 passed, on the ECO database (no patch): setup met at every corner, drc and ir pass (VDD 1.68%, VSS 1.80%); failed: lvs (1 short VSS to u_ingress5.out_valid), clocks (clock-pin slew 68.2 ps at TT on 2 reset synchronizer flops); open: routing (11), slack (hold on 4), electrical (5 slew pins at SS); record rewritten"
+023,a285f01,ppr_cluster,own checks,24,5.5,,-8.8,,,,,,"flat timing hold -8.8 ps at FF (func), -2.5 ps (shift), setup met; clock insertion 526.7 ps at SS, skew 89.3/81.2/79.9 ps at SS/TT/FF (met), strip to port -42.4/-32.4/38.0 ps; per-instance IR worst u_tile6 VSS 2.04%"

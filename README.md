@@ -27,84 +27,76 @@ PASS with 27 checks on run 014's database, which `make` rebuilt from
 the committed flow on a new machine, and `signoff run --release` gave
 SIGNOFF PASS with 28 checks on the same database (run 022's session).
 The cluster (`ppr_cluster`) is **not signed off**, and release 1.0 has
-not been made: it waits for run 023, whose global route meets timing
-with the fixes that run 022 lacked. The RTL is frozen at commit 02eba5b, with four changes
+not been made. The RTL is frozen at commit 02eba5b, with four changes
 in the top since the first freeze that sign-off and global routing
 called for, the last the pipelined reply merge of run 012 (see
 doc/spec.rst, RTL freeze). Every check that fails stands in
 `signoff/pending` with its figure and cause.
 
-The cluster's latest sign-off is run 022's (record
-runs/023_run_022_signed_off_and_reset_fanout.rst): its floorplan,
-placement, clock tree and global route are from the flow of commit
-a071bde, its detailed route, ECO and finish from commit a285f01, and
-`signoff run --record` judged its ECO database on run 014's tile. The
-patch stage ran on that database but its route did not converge (785
-markers), so the database signed off has no patch.
+The cluster's latest sign-off is run 023's (record
+runs/024_run_023_signed_off_and_patch_route.rst): its floorplan to ECO
+are from the flow of commit a285f01, and `signoff run --record` judged
+its ECO database on run 014's tile. The patch stage's route did not
+converge on it (189 markers, and 92 with the flow of commit 58ef83c,
+against the ECO database's 11), so the database signed off has no
+patch; since commit 58ef83c the finish stage makes that choice itself.
 
 * Tile: SIGNOFF PASS. Setup +5.5 ps at SS, hold +1.6 ps at FF, clock
   slew 58.3 ps at TT (limit 60), no router or DRC marker, 23.76 mW.
-* Cluster: SIGNOFF FAIL with 24 checks passed. Passed for the first
-  time: static IR drop (VDD 1.34%, VSS 1.78%, at most 1.8%) and DRC (no
-  marker outside the classes that stock blocks break; run 018: 72
-  M5.W.3). LVS, clocks (port skew 22.0 ps, clock-pin slew 57.0 ps at
-  TT), levels, function, equivalence, crossings and power pass. The
-  failures that remain:
-  * setup -73.1 ps at SS on 3 of 17,728 endpoints, all on the reset
-    fan-out (sync_rst_n to tile_rst_n[5] to [7]), whose register the
-    placement moved 127 um from its inverter; the rest of the top met
-    by +7.8 ps before the ECO;
-  * hold -11.2 ps at FF on 15 endpoints, which the patch was to mend;
-  * 8 router markers, 6 of them M7 spacing where ingress crossings
-    climb beside the south strip's straps at the lower tiles' edge;
-  * 8 pins over the slew limit at SS (run 018: 71);
-  * the ir, drc and record checks fail only on their pending rows,
-    which this run left with nothing under them; the rows are removed.
-* Run 023 (flow of commit a285f01, to global route only): the step that
-  moves cells off the tiles no longer weighs the clock and scan enable
-  nets, and placement went from -190.1 ps (run 022) to -1.8 ps, the
-  clock tree from -257.1 ps to -18.5 ps, and global route met setup
-  (+2.5 ps) and hold (+5.0 ps) with no overflow. It is the next run to
-  route.
+* Cluster: SIGNOFF FAIL with 24 checks passed. Setup is met at every
+  corner (+5.7 ps at SS; run 022: -73.1 ps on the reset fan-out), and
+  DRC, the static IR drop (VDD 1.68%, VSS 1.7991%, at most 1.8%),
+  levels, function, equivalence, crossings and power pass. The failures
+  that remain:
+  * hold -2.5 ps at FF on 4 endpoints (6.8 ps in all), which the patch
+    mends but whose route does not converge;
+  * clock-pin slew 68.2 ps at TT (limit 60) on the 2 reset synchronizer
+    flops, which the patch moves to a copied leaf;
+  * LVS: 1 short, VSS to u_ingress5.out_valid on V6 over u_tile4's
+    south edge, the router's M6 marker there (run 022 had none);
+  * 11 router markers: 7 M7 spacing where ingress crossings climb
+    beside the south strip straps' ends at the lower tiles' edge, 2 M3
+    spacing of scan-enable nets with VSS, and the 2 M6 markers above;
+  * 5 pins over the slew limit at SS (run 022: 8), on long nets from
+    the middle channel to the south strip.
 * Function and logic: the testbench passes its 12 runs; the tile's
   sign-off bench, coverage and mutants pass, and the cluster's mutants
   are all caught. One tile mutant survives by design of the bench's
   length (a counter's bit 31, doc/spec.rst, Verification).
-* Own checks on run 022 with run 014's tile: flat timing misses hold at
-  FF (-18.3 ps in func, u_tile4/cfg_rsp_rdata[12] to
-  reply_mid_data[140], and -8.6 ps in shift) and setup on the reset
-  fan-out (-73.1 ps), and meets the rest. Clock insertion meets the tile pin
-  budget (256.6 ps against 270) and the 595 ps to any flop (563.2 ps at
-  SS), and misses the skew at SS (124.0 ps; TT 100.8 ps, FF 87.0 ps) and
-  the strip flops' match to their tiles' port registers (36.3 ps at SS,
-  42.2 ps at FF, against 20). Per-instance IR at 1.25 times peak passes
-  on run 022's drop map: the worst instance is u_tile6 on VSS at 2.04%
-  against 3% (doc/ir_instances.rst). The gate-level scan shift passes on
-  run 022's netlist (16 chains, 84,120 flops). The four-state reset
-  simulation passes on the RTL, the tile's netlist and run 022's top
-  netlist. SLVT share 5.60% passed (run 011).
+* Own checks on run 023 with run 014's tile: flat timing meets setup
+  and misses hold at FF (-8.8 ps in func, u_tile7/cfg_rsp_rdata[19] to
+  reply_mid_data[243], and -2.5 ps in shift). Clock insertion meets the
+  tile pin budget (253.7 ps against 270), the 595 ps to any flop
+  (526.7 ps at SS) and, for the first time, the skew over all flops
+  (89.3 ps at SS, 81.2 ps at TT, 79.9 ps at FF), and misses the strip
+  flops' match to their tiles' port registers (-42.4 ps at SS, 38.0 ps
+  at FF, against 20). Per-instance IR at 1.25 times peak passes on run
+  023's drop map: the worst instance is u_tile6 on VSS at 2.04%
+  against 3% (doc/ir_instances.rst). The gate-level scan shift (16
+  chains, 84,120 flops) and the four-state reset simulation (RTL, the
+  tile's netlist and run 023's top netlist) pass. SLVT share 5.60%
+  passed (run 011).
 * Hand-off: `make handoff` writes both levels' views and fails unless
   the tile's views are those that the cluster's sign-off read. With run
-  022's sign-off record it wrote both levels' views, and the manifest
-  names that record's verdict (FAIL).
+  023's sign-off record it wrote both levels' views in 3.5 minutes, and
+  the manifest names that record's verdict (FAIL).
 
 ## Targets and results
 
 Figures are from the run that each row names: the run-011 figures from
 the flow at commit 62a63ac, the run-013 figures from commit 6de9091,
 the run-014 figures from commit 309e4d8, the run-015 figures from
-commit fb59f2b, the run-018 figures from commit eba97c2, and the
-run-022 figures from commit a071bde through global route and commit
-a285f01 from detailed routing on (its ECO database, without the patch).
-The run-023 figures are the flow's own estimates at global route, from
-commit a285f01.
+commit fb59f2b, the run-018 figures from commit eba97c2, the run-022
+figures from commit a071bde through global route and commit a285f01
+from detailed routing on, and the run-023 figures from commit a285f01
+(both on their ECO databases, without the patch).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, tile | 833 ps | met: setup +5.5 ps at sign-off | 014 sign-off |
 | hold, tile, at FF | 8 ps uncertainty | met: +1.6 ps | 014 sign-off |
-| core clock, cluster | 833 ps | setup -73.1 ps at SS on 3 reset fan-out endpoints (every other endpoint met; run 023: +2.5 ps at global route); hold -11.2 ps at FF on 15 endpoints (no patch) | 022 sign-off |
-| flat timing, both levels | 833 ps | func: setup -73.1 ps at SS (reset fan-out), +114.6 ps at FF; hold +8.5 ps at SS, -18.3 ps at FF (shift: hold +21.7 ps at SS, -8.6 ps at FF; setup met); no patch | 022, make flat-timing |
+| core clock, cluster | 833 ps | setup met: +5.7 ps at SS (run 022: -73.1 ps on the reset fan-out); hold -2.5 ps at FF on 4 endpoints (no patch) | 023 sign-off |
+| flat timing, both levels | 833 ps | func: setup +5.5 ps at SS, +152.0 ps at FF; hold +9.4 ps at SS, -8.8 ps at FF (shift: hold +21.1 ps at SS, -2.5 ps at FF; setup met); no patch | 023, make flat-timing |
 | throughput | 2.0 cycles per descriptor | 2.000 | bench, test=workload |
 | tile latency | 10 cycles | 9 cycles (asserted in every run) | bench |
 | tile cells | about 25,000 planned, at most 50,000 | 37,370 logic cells in sign-off's count (buffers and ties aside), 37,432 synthesized; 50,611 placed with buffers, taps and the tree | 014 sign-off |
@@ -112,16 +104,16 @@ commit a285f01.
 | tile utilization | 52% | 54.6% (8,232 um2 of cells at the side of 125.376 um; the placement repairs on a 1.5 times wire estimate now) | 014 sign-off |
 | cluster outline | from the tile side | 572.51 x 287.82 um, routed; proposed for the limits | 011 |
 | insertion, tile pin to flop | 290 ps planned | 256.8 ps at SS | 014 sign-off |
-| insertion and skew across both levels | 595 ps, skew 100 ps | cluster pin to tile pin 256.6 ps (met, limit 270), to any flop 563.2 ps (met), skew over all flops 124.0 ps at SS, 100.8 ps at TT, 87.0 ps at FF, strip flop to its tile's port register 36.3 ps at SS (limit 20 ps) | 022, make clock-insertion |
-| skew | 100 ps | tile 54.7 ps (014); top 75.6 ps, and its port registers within sign-off's limit (022) | 014, 022 sign-off |
-| clock-pin slew at TT | 60 ps | met: tile 58.3 ps (run 014); top 57.0 ps (run 022) | 014, 022 sign-off |
+| insertion and skew across both levels | 595 ps, skew 100 ps | cluster pin to tile pin 253.7 ps (met, limit 270), to any flop 526.7 ps (met), skew over all flops 89.3 ps at SS, 81.2 ps at TT, 79.9 ps at FF (met), strip flop to its tile's port register -42.4 ps at SS and 38.0 ps at FF (limit 20 ps) | 023, make clock-insertion |
+| skew | 100 ps | tile 54.7 ps (014); top 45.7 ps, and its port registers within sign-off's limit (023) | 014, 023 sign-off |
+| clock-pin slew at TT | 60 ps | tile 58.3 ps (met, run 014); top 68.2 ps on the 2 reset synchronizer flops (run 023; run 022: 57.0 ps) | 014, 023 sign-off |
 | Vt mix | SLVT at most 25% | 5.60% of cells (22,534 of 402,057 at both levels) | 011, make slvt-share |
 | static IR drop, tile | 0.6% of the 2.4% | 0.537% at 23.76 mW | 014 sign-off |
-| static IR drop, top | 1.8% of the 2.4% | met: 1.34% on VDD, 1.78% on VSS, with every tile drawing 23.76 mW (run 018: 4.75% and 5.26%) | 022 sign-off |
-| static IR drop per instance | 3% at 1.25 x peak | met: worst u_tile6 VSS 2.04% (top 7.90 mV and tile 3.52 mV at the workload's power, 14.28 mV at 1.25 times); every instance 1.50% to 2.04% | 022, make ir-table |
+| static IR drop, top | 1.8% of the 2.4% | met: 1.68% on VDD, 1.7991% on VSS, with every tile drawing 23.76 mW (run 022: 1.34% and 1.78%) | 023 sign-off |
+| static IR drop per instance | 3% at 1.25 x peak | met: worst u_tile6 VSS 2.04% (14.30 mV at 1.25 times); every instance 1.50% to 2.04% | 023, make ir-table |
 | tile power at TT, workload | about 22 mW | 23.76 mW | 014 sign-off |
 | DRC, tile | no class beyond a stock block's | passes; no router marker, no short | 014 sign-off |
-| DRC, cluster | no class beyond a stock block's | met: no marker outside the stock classes in sign-off's sample of 337 of 1,682 windows (run 018: 72 M5.W.3); 8 router markers; LVS passes | 022 sign-off |
+| DRC, cluster | no class beyond a stock block's | met: no marker outside the stock classes in sign-off's sample of 337 of 1,682 windows; 11 router markers; LVS fails on 1 short (VSS to u_ingress5.out_valid) | 023 sign-off |
 | global-route overflow, cluster | none | met: none (runs 018, 020 to 023; run 019: 5) | 018 to 023 |
 | mutants | at least 85% caught | tile passes, one survivor (a counter's bit 31) in run 014's draw; cluster 100% of its draw | 014, 022 sign-off |
 | coverage | 90% lines and branches | tile 99.5% lines, 99.2% branches | 014 sign-off |
