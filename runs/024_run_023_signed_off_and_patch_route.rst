@@ -210,7 +210,28 @@ Open after run 023
 * Flat hold at FF (-8.8 ps func, -2.5 ps shift) and the strip-to-port
   offset (-42.4 ps at SS, 38.0 ps at FF).
 
-Noticed and left: sign-off loads the RVT Liberty as well (its power run
-reads asap7sc7p5t_SIMPLE_RVT_TT), while the flow reads only LVT and
-SLVT; a hold fix by swapping a path's cells to RVT, which keeps every
-wire, was not tried.
+A study for the hold misses, not a check and not in the flow: sign-off
+times the top with the kit's RVT Liberty as well as LVT and SLVT, while
+the flow reads only LVT and SLVT. In an OpenROAD session that read run
+023's signed-off database, its SS and FF parasitics, the kit's three
+flavours and run 014's tile views, with the project's constraints, the
+four endpoints read as at sign-off (-2.5, -2.3, -1.2 and -0.8 ps at
+FF). Four swaps to the RVT flavour, each on the same footprint, so that
+no wire moves, gave:
+
+==================================  ======================  ==========  ==================
+cell swapped to RVT                 endpoint                hold at FF  worst setup at SS
+                                                                        through the cell
+==================================  ======================  ==========  ==================
+tile_ing_data[2283] (SDFHx1)        tile_ing_data[1558]/SI  +7.5 ps     +363.2 ps
+tile_ing_data[2280] (SDFHx1)        tile_ing_data[1615]/SI  +8.8 ps     +373.7 ps
+rebuffer33518 (BUFx2)               reply_mid_data[31]/SI   +2.5 ps     +529.5 ps
+reply_mid_data[243] (SDFHx1, the    reply_mid_data[243]/D   +1.5 ps     +403.4 ps from it,
+capture flop)                                                           +592.9 ps into it
+==================================  ======================  ==========  ==================
+
+Hold at SS and TT and the clock-pin slew were not read in that session.
+A hold step of this kind (threshold swaps to RVT where setup allows,
+applied as the ECO's swaps are, with no router) needs the flow to read
+the RVT Liberty in its later stages; it is the next change to try for
+the routed top's hold.

@@ -49,7 +49,9 @@ patch; since commit 58ef83c the finish stage makes that choice itself.
   levels, function, equivalence, crossings and power pass. The failures
   that remain:
   * hold -2.5 ps at FF on 4 endpoints (6.8 ps in all), which the patch
-    mends but whose route does not converge;
+    mends but whose route does not converge; a study with four cells
+    swapped to the RVT flavour, which moves no wire, read all four met
+    (run record), and is not yet in the flow;
   * clock-pin slew 68.2 ps at TT (limit 60) on the 2 reset synchronizer
     flops, which the patch moves to a copied leaf;
   * LVS: 1 short, VSS to u_ingress5.out_valid on V6 over u_tile4's
