@@ -169,7 +169,7 @@ $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.md5
 $(BUILD)/$(1)/6_1_patch.md5: $(BUILD)/$(1)/6_eco.odb $(2) FORCE
 	$$(call inputs,$(1),flow/eco_patch.tcl constraints/$(1).sdc,$(BUILD)/$(1)/6_1_patch.odb)
 $(BUILD)/$(1)/6_1_patch.odb: $(BUILD)/$(1)/6_1_patch.md5
-	CORNERS="TT FF" $$(call openroad,$(1),flow/eco_patch.tcl,$$(@D)/6_1_patch.log)
+	CORNERS="$(PATCH_CORNERS_$(1))" $$(call openroad,$(1),flow/eco_patch.tcl,$$(@D)/6_1_patch.log)
 	$$(built)
 	@cat $$(@D)/6_1_patch.rpt
 
@@ -184,6 +184,11 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.md5
 	$$(built)
 endef
 
+# The patch reads TT for the clock-slew limit and FF for hold; the
+# cluster's adds SS for the setup guard of its threshold swaps
+# (flow/eco_fixes.tcl). The tile's stays as it was signed off.
+PATCH_CORNERS_ppr_tile := TT FF
+PATCH_CORNERS_ppr_cluster := SS TT FF
 KIT_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds SL_220121a.gds R_220121a.gds)
 $(eval $(call back_end,ppr_tile,,,))
 $(eval $(call back_end,ppr_cluster,$(TILE_VIEWS),$(BUILD)/ppr_tile/ppr_tile.lef,$(BUILD)/ppr_tile/final.gds))

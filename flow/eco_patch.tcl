@@ -4,7 +4,12 @@
 source flow/load.tcl
 source flow/checks.tcl
 source flow/blocks.tcl
+source flow/eco_fixes.tcl
 
+# The RVT flavour, which sign-off times as well, for the hold swaps
+if {$hold_patch_vt_swap} {
+  read_flavor_liberty RVT
+}
 read_db $build/6_eco.odb
 set ::clock_tree_built 1
 if {!$constraints_after_parasitics} { read_constraints }
@@ -22,6 +27,62 @@ if {$constraints_after_parasitics} { read_constraints }
 source flow/report.tcl
 report_stage 6_1_before
 
+# Hold misses at FF, each mended by a delay cell ahead of its endpoint,
+# the smallest of the hold cells whose delay covers the miss. A path
+# launched inside a tile gets the larger margin, since flat timing of
+# both levels reads such paths worse than the tile's timing view does
+# (run 018 at FF: u_tile1/cfg_rsp_rdata[18] to reply_mid_data[50] at
+# -5.9 ps flat against +1.1 ps here).
+proc hold_misses {margin tile_margin} {
+  set misses {}
+  set reach [expr {max($margin, $tile_margin)}]
+  foreach path [find_timing_paths -path_delay min -slack_max $reach -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    set start [get_property $path startpoint]
+    set limit $margin
+    set iterm [sta::sta_to_db_pin $start]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+      set limit $tile_margin
+    }
+    if {$slack <= $limit} {
+      lappend misses [list [get_full_name [get_property $path endpoint]] $slack $limit]
+    }
+  }
+  if {[llength $misses] > $::hold_patch_limit} {
+    utl::error FLW 72 "[llength $misses] hold misses under $margin ps: a patch of this size belongs in the ECO stage"
+  }
+  return $misses
+}
+proc hold_slack {pin_name} {
+  get_property [find_timing_paths -path_delay min -to [get_pins $pin_name]] slack
+}
+# Hold misses are first mended by slower flavours of the cells on their
+# paths (flow/eco_fixes.tcl), which move no wire; this comes before the
+# router's incremental mode, which would cut the wires of each swapped
+# cell's nets (run 011). Delay cells go only where a miss stays under
+# hold_patch_cell_limit after the swaps, since each new cell and its
+# neighbours' nets are routed again: run 023's 20 delay cells left 81
+# new markers beside them.
+set misses [hold_misses $hold_patch_margin $hold_patch_tile_margin]
+if {$hold_patch_vt_swap} {
+  set misses [swap_for_hold $misses $hold_patch_swap_setup_margin]
+  set misses [lsearch -all -inline -not [lmap miss $misses {expr {[lindex $miss 1] < $hold_patch_cell_limit ? $miss : ""}}] {}]
+}
+
+# Supply and wire fixes at the routed markers, before the router's
+# incremental mode: supply strap ends cut back at the tiles' edges, via
+# stacks beside nets of many pins taken out, and the wire edits that the
+# level's settings name (flow/eco_fixes.tcl). Each is seen by the patch's
+# detailed route.
+if {$patch_strap_trim_layer ne ""} {
+  puts "Patch: [trim_strap_ends $patch_strap_trim_layer $patch_strap_trim_reach] strap ends cut back on $patch_strap_trim_layer"
+}
+set routed_markers [expr {$eco_reroute ? "$build/6_eco_drc.rpt" : "$build/5_route_drc.rpt"}]
+if {$patch_marker_stacks} {
+  puts "Patch: [remove_marker_stacks [route_markers $routed_markers] $patch_neighbour_pins] supply via stacks taken out at markers"
+}
+puts "Patch: [edit_wires $patch_wire_edits $build/6_1_wire_edit] wire edits"
+
 # The router records every net that the patch changes from here on
 global_route -start_incremental
 set block [ord::get_db_block]
@@ -35,7 +96,7 @@ proc location {iterm} {
 # leaves move up their tree (flow/clock_branches.tcl); the early ones were
 # slowed by the ECO stage.
 set touched_nets {}
-if {$clock_branches} {
+if {$clock_branches && $patch_clock_branches} {
   source flow/clock_branches.tcl
   set tile_offset [tile_insertion $tile_views/ppr_tile_[lindex $corners 0].lib]
   lappend touched_nets {*}[shorten_clock_branches $tile_offset $clock_trim_tolerance]
@@ -50,7 +111,11 @@ if {$clock_branches} {
 proc slow_clock_pins {limit} {
   set slow {}
   foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
+    if {$::clock_patch_corner ne ""} {
+      set slew [corner_slew $pin $::clock_patch_corner]
+    } else {
+      set slew [get_property $pin slew_max]
+    }
     if {$slew > $limit} {
       set net [[sta::sta_to_db_pin $pin] getNet]
       dict lappend slow [$net getName] [sta::sta_to_db_pin $pin]
@@ -148,38 +213,9 @@ dict for {net_name sinks} [slow_clock_pins $clock_patch_slew] {
 }
 puts "Clock leaf copies: $copies"
 
-# Hold misses at FF, each mended by a delay cell ahead of its endpoint,
-# the smallest of the hold cells whose delay covers the miss. A path
-# launched inside a tile gets the larger margin, since flat timing of
-# both levels reads such paths worse than the tile's timing view does
-# (run 018 at FF: u_tile1/cfg_rsp_rdata[18] to reply_mid_data[50] at
-# -5.9 ps flat against +1.1 ps here).
-proc hold_misses {margin tile_margin} {
-  set misses {}
-  set reach [expr {max($margin, $tile_margin)}]
-  foreach path [find_timing_paths -path_delay min -slack_max $reach -group_path_count 1000 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    set start [get_property $path startpoint]
-    set limit $margin
-    set iterm [sta::sta_to_db_pin $start]
-    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
-      set limit $tile_margin
-    }
-    if {$slack <= $limit} {
-      lappend misses [list [get_full_name [get_property $path endpoint]] $slack $limit]
-    }
-  }
-  if {[llength $misses] > $::hold_patch_limit} {
-    utl::error FLW 72 "[llength $misses] hold misses under $margin ps: a patch of this size belongs in the ECO stage"
-  }
-  return $misses
-}
-proc hold_slack {pin_name} {
-  get_property [find_timing_paths -path_delay min -to [get_pins $pin_name]] slack
-}
 unset_dont_use $hold_cells
 set buffers 0
-foreach miss [hold_misses $hold_patch_margin $hold_patch_tile_margin] {
+foreach miss $misses {
   lassign $miss pin_name slack limit
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   set net [$iterm getNet]
@@ -211,6 +247,24 @@ puts "Hold patches: $buffers"
 
 if {![llength $new_cells]} {
   utl::warn FLW 71 "nothing to patch"
+}
+
+# Long nets over the slew limit go to the clock trees' layers
+# (flow/eco_fixes.tcl). Each one's driver is connected again so that the
+# incremental global route takes the net up, and its old guides go.
+set slew_nets {}
+if {$patch_slew_nets} {
+  set slew_nets [raise_slew_nets [slew_violations]]
+  foreach net $slew_nets {
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    lappend touched_nets $net
+  }
 }
 
 # Only the fill beside the new cells goes, and fill comes back after
@@ -314,24 +368,6 @@ foreach inst $new_cells {
 # the end of a south strip strap (0.16 um wide, so 0.072 um apart by the
 # kit's spacing table) just under the lower tiles' edge; the route's
 # later rounds had not moved them.
-proc route_markers {file} {
-  if {![file exists $file]} {
-    utl::error FLW 75 "no marker report $file"
-  }
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  set markers {}
-  foreach {- type sources x1 y1 x2 y2 layer} [regexp -all -inline \
-      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
-    lappend markers [list $type $sources $x1 $y1 $x2 $y2 $layer]
-  }
-  set count [llength [regexp -all -inline {violation type} $text]]
-  if {$count != [llength $markers]} {
-    utl::error FLW 76 "$file: [llength $markers] of $count markers read"
-  }
-  return $markers
-}
 set blockages {}
 if {$patch_route_markers} {
   set tech [[ord::get_db] getTech]
@@ -434,6 +470,7 @@ for {set round 1} {1} {incr round} {
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
+restore_signal_nets $slew_nets
 # Markers left: a full reroute on the incremental route's guides did not
 # clear them either (run 013: 480 after 30 rounds), so the stage reports
 # them for sign-off to judge.
@@ -453,7 +490,12 @@ write_checkpoint 6_1_patch
 extract_copy $build/6_1_patch.odb $build/6_1_patch.spef
 report_stage 6_1_patch
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $clock_patch_slew} {
-    puts [format "Clock pin still over: %s %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+  set slew [expr {$clock_patch_corner ne "" ? [corner_slew $pin $clock_patch_corner] : [get_property $pin slew_max]}]
+  if {$slew > $clock_patch_slew} {
+    puts [format "Clock pin still over: %s %.1f ps" [get_full_name $pin] $slew]
   }
+}
+# pins still over the slew limit after the patch
+if {$patch_slew_nets} {
+  puts "Patch: [llength [slew_violations]] nets still over the slew limit"
 }

@@ -212,6 +212,9 @@ foreach flavor {L R SL} {
 set constraints_after_parasitics 1
 set clock_patch_slew 55
 set clock_patch_buffer BUFx8_ASAP7_75t_SL
+# the clock pins' slew at TT alone, sign-off's corner for it, since the
+# patch loads SS as well
+set clock_patch_corner TT
 set hold_patch_margin 0
 # Paths from the tiles' registers read up to 7 ps worse in flat timing
 # than on the tile's view (run 018).
@@ -231,6 +234,47 @@ set patch_neighbour_span 20
 # tiles, and the blockages stood closer than 0.072 um to the next
 # tracks' crossings (6 more).
 set patch_route_markers 0
+# Hold misses left by the ECO are mended first by slower flavours on
+# their paths, which move no wire (flow/eco_fixes.tcl): in a study on run
+# 023's signed-off database, 4 such swaps met its 4 endpoints at FF with
+# setup through the cells over 363 ps at SS. A swap stands while setup
+# through the cell keeps 20 ps at the patch's timer. Delay cells go only
+# where a miss stays under sign-off's limit after the swaps.
+set hold_patch_vt_swap 1
+set hold_patch_swap_setup_margin 20
+set hold_patch_cell_limit 0
+# Nets over the slew limit are routed again on the clock layers (M6 and
+# M7): run 023's worst (394.5 ps at SS) ran 128 um on M3.
+set patch_slew_nets 1
+# South strip strap ends on M7 at the lower tiles' edge are cut back to
+# their last via, 0.5 um at most below the edge, and the supply via
+# stacks at spacing markers with scan enable nets go: run 023's 7 M7 and
+# 2 M3 markers (flow/eco_fixes.tcl).
+set patch_strap_trim_layer M7
+set patch_strap_trim_reach 0.5
+set patch_marker_stacks 1
+# The patch leaves the top's clock branches as the ECO stage trimmed them
+# (flow/clock_branches.tcl): run 023 met sign-off's skew and port skew
+# without the patch's further shortening and pulling, which reroutes
+# clock leaves of up to 15 pins and would come after the hold swaps had
+# been chosen.
+set patch_clock_branches 0
+# Wire edits of run 023's route. u_ingress5.out_valid climbed to M7 on
+# one track, jogged on M6 1.5 um inside u_tile4 (a short with the tile's
+# VSS and obstruction) and went on up the next track; the jog moves down
+# to the M6 wire under the tile's edge, where the net already runs. A
+# route that does not have these statements stops the patch (FLW-0084).
+set patch_wire_edits {
+  u_ingress5.out_valid {
+    {M7 ( 354640 14928 ) ( * 16656 )} {}
+    {M6 ( 354640 14928 ) ( 355500 * )} {M6 ( 354512 14928 ) ( 355500 * )}
+    {M7 ( 354512 16656 ) ( * 141456 )} {M7 ( 354512 14928 ) ( * 141456 )}
+    {M6 ( 354512 16656 ) ( 354640 * )} {}
+    {M6 ( 354640 16656 ) VIA67} {}
+    {M6 ( 354640 14928 ) VIA67} {M6 ( 354512 14928 ) VIA67}
+    {M6 ( 354512 16656 ) VIA67} {}
+  }
+}
 # port buffers moved beside their ports once the scan chains are stitched
 set port_buffers_at_ports 1
 set port_buffer_reach 50

@@ -104,6 +104,8 @@ foreach flavor {L R SL} {
 # the patch session (TT and FF) does not see.
 set clock_patch_slew 55
 set clock_patch_buffer BUFx8_ASAP7_75t_SL
+# the clock pins' slew at every loaded corner (TT and FF)
+set clock_patch_corner ""
 set hold_patch_margin 0
 set hold_patch_tile_margin 0
 set hold_patch_limit 40
@@ -113,6 +115,18 @@ set patch_neighbour_pins 0
 set patch_neighbour_span 0
 # The routed markers are left to sign-off (the tile's route left none).
 set patch_route_markers 0
+# The patch's fixes without new cells are not used at the tile, which
+# was signed off without them (run 014): no threshold swaps for hold, no
+# slew nets taken up, no supply or wire edits (flow/eco_fixes.tcl).
+set hold_patch_vt_swap 0
+set hold_patch_swap_setup_margin 0
+set hold_patch_cell_limit 0
+set patch_slew_nets 0
+set patch_strap_trim_layer ""
+set patch_strap_trim_reach 0
+set patch_marker_stacks 0
+set patch_wire_edits {}
+set patch_clock_branches 1
 # port buffers moved beside their ports once the scan chains are stitched
 set port_buffers_at_ports 0
 set port_buffer_reach 50
