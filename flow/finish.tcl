@@ -30,6 +30,11 @@ if {[info exists ::env(FINISH_SOURCE)]} {
   }
 }
 puts "Finish from $source"
+source flow/eco_fixes.tcl
+# the RVT flavour where the patch swaps to it (flow/eco_fixes.tcl)
+if {$hold_patch_vt_swap} {
+  read_flavor_liberty RVT
+}
 read_db $build/$source.odb
 
 # Pads narrowed here too, for a database floorplanned before the

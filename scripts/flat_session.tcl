@@ -21,12 +21,13 @@ set cluster_netlist [setting CLUSTER_NETLIST $signoff_out/ppr_cluster/layout/fin
 set tile_spef [setting TILE_SPEF $signoff_out/ppr_tile/parasitics/$corner.spef]
 set cluster_spef [setting CLUSTER_SPEF $signoff_out/ppr_cluster/parasitics/$corner.spef]
 set sdc [setting SDC constraints/ppr_cluster.sdc]
-set vts [setting VTS {LVT SLVT}]
+# the three flavours: the patch swaps cells to RVT for hold
+set vts [setting VTS {LVT SLVT RVT}]
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(SIGNOFF_MODE) $mode
 
-# Liberty, as the flow reads it
+# Liberty, as the flow and its patch read it
 set liberty {}
 foreach vt $vts {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz

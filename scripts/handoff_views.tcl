@@ -1,5 +1,10 @@
 # One hand-off view of a level's final database
 source flow/load.tcl
+source flow/eco_fixes.tcl
+# the RVT flavour where the patch swaps to it (flow/eco_fixes.tcl)
+if {$hold_patch_vt_swap} {
+  read_flavor_liberty RVT
+}
 read_db $build/final.odb
 set out $::env(HANDOFF_DIR)
 set spef $out/$level.spef

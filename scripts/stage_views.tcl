@@ -4,6 +4,11 @@ source flow/load.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
 set out $::env(OUT)/$level
 file mkdir $out/layout $out/parasitics
+source flow/eco_fixes.tcl
+# the RVT flavour where the patch swaps to it (flow/eco_fixes.tcl)
+if {$hold_patch_vt_swap} {
+  read_flavor_liberty RVT
+}
 read_db $build/$stage.odb
 
 # netlist
