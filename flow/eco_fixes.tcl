@@ -143,25 +143,25 @@ proc slew_violations {} {
   return [dict values $nets]
 }
 
-# A long signal net over the slew limit is routed again on the layers of
-# the clock trees: the router takes a net of the CLOCK type there. Run
-# 023's worst, net38595 (394.5 ps at SS against 320), ran 128 um on M3.
-# The type goes back to SIGNAL once routed (restore_signal_nets).
-proc raise_slew_nets {nets} {
-  set raised {}
+# Long signal nets over the slew limit are routed again on the upper
+# layers: a global route of their own (set_nets_to_route) on the given
+# layers gives them new guides, which the patch's detailed route follows.
+# Run 023's worst, net38595 (394.5 ps at SS against 320), ran 128 um on
+# M3. The incremental global route does not route a net that only lost
+# its wires and guides (run 023's first try left these 4 nets open), so
+# this comes after it.
+proc route_slew_nets {nets layers} {
+  if {![llength $nets]} { return }
+  set_routing_layers -signal $layers -clock $layers
+  set_nets_to_route [lmap net $nets {$net getName}]
+  global_route -allow_congestion
   foreach net $nets {
-    if {[$net getSigType] ne "SIGNAL"} {
-      puts "Slew net [$net getName] is of type [$net getSigType], left as it is"
-      continue
+    set layer_names [lsort -unique [lmap guide [$net getGuides] {[$guide getLayer] getName}]]
+    if {![llength $layer_names]} {
+      utl::error FLW 87 "slew net [$net getName] has no guides after its global route"
     }
-    $net setSigType CLOCK
-    lappend raised $net
-    puts "Slew net [$net getName]: routed again on the clock layers"
+    puts "Slew net [$net getName]: guides on $layer_names"
   }
-  return $raised
-}
-proc restore_signal_nets {nets} {
-  foreach net $nets { $net setSigType SIGNAL }
 }
 
 # Supply straps on a layer that end at a hardened block's edge beyond

@@ -249,20 +249,17 @@ if {![llength $new_cells]} {
   utl::warn FLW 71 "nothing to patch"
 }
 
-# Long nets over the slew limit go to the clock trees' layers
-# (flow/eco_fixes.tcl). Each one's driver is connected again so that the
-# incremental global route takes the net up, and its old guides go.
+# Long nets over the slew limit lose their wires and guides here and are
+# routed again on the upper layers after the incremental global route
+# (flow/eco_fixes.tcl).
 set slew_nets {}
 if {$patch_slew_nets} {
-  set slew_nets [raise_slew_nets [slew_violations]]
+  set slew_nets [slew_violations]
   foreach net $slew_nets {
-    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-      }
+    if {[$net getSigType] ne "SIGNAL"} {
+      utl::error FLW 88 "net [$net getName] over the slew limit is of type [$net getSigType]"
     }
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
     lappend touched_nets $net
   }
 }
@@ -435,6 +432,7 @@ set touched_nets [lsort -unique $touched_nets]
 foreach net $touched_nets { reroute $net }
 puts "Patch: [llength $new_cells] cells, [llength $touched_nets] nets routed again"
 global_route -end_incremental -guide_file $build/6_1_patch.guide -allow_congestion
+route_slew_nets $slew_nets $patch_slew_layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 # The router, run on a routed database, crashed while writing its wires
 # whenever a net kept the top's block-level clock rule (signal 11 in
@@ -470,7 +468,18 @@ for {set round 1} {1} {incr round} {
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
-restore_signal_nets $slew_nets
+# Every net of two pins or more has wires: the router's marker count
+# does not show a net that it was given no guides for (run 023's first
+# try at the slew nets left 4 open with no marker).
+set open {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
+}
+if {[llength $open]} {
+  utl::error FLW 89 "[llength $open] nets without wires after the patch's route, first [lrange $open 0 4]"
+}
 # Markers left: a full reroute on the incremental route's guides did not
 # clear them either (run 013: 480 after 30 rounds), so the stage reports
 # them for sign-off to judge.

@@ -245,6 +245,7 @@ set hold_patch_swap_setup_margin 20
 set hold_patch_cell_limit 0
 # Nets over the slew limit are routed again on the clock layers (M6 and
 # M7): run 023's worst (394.5 ps at SS) ran 128 um on M3.
+set patch_slew_layers M6-M7
 set patch_slew_nets 1
 # South strip strap ends on M7 at the lower tiles' edge are cut back to
 # their last via, 0.5 um at most below the edge, and the supply via

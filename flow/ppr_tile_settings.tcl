@@ -121,6 +121,7 @@ set patch_route_markers 0
 set hold_patch_vt_swap 0
 set hold_patch_swap_setup_margin 0
 set hold_patch_cell_limit 0
+set patch_slew_layers ""
 set patch_slew_nets 0
 set patch_strap_trim_layer ""
 set patch_strap_trim_reach 0
