@@ -465,6 +465,30 @@ for {set round 1} {1} {incr round} {
   puts "Patch: $pin_name has no access point, [[$iterm getNet] getName] routed again"
   reroute [$iterm getNet]
 }
+# Markers left: the signal nets of each, of at most patch_neighbour_pins
+# pins, lose their wires and the router routes them again on their
+# guides, up to patch_marker_rounds times. In run 023's second patch, 8
+# markers stayed for 27 rounds between the rerouted net38592 and four
+# neighbours that kept their wires in the middle channel.
+for {set pass 1} {$pass <= $patch_marker_rounds} {incr pass} {
+  set markers [route_markers $build/6_1_patch_drc.rpt]
+  if {![llength $markers]} break
+  set again {}
+  foreach marker $markers {
+    foreach {- name} [regexp -all -inline {net:(\S+)} [lindex $marker 1]] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { utl::error FLW 90 "marker net $name not in the design" }
+      if {[$net getSigType] in {POWER GROUND}} continue
+      if {$patch_neighbour_pins > 0 && [llength [$net getITerms]] > $patch_neighbour_pins} continue
+      lappend again $net
+    }
+  }
+  set again [lsort -unique $again]
+  if {![llength $again]} break
+  foreach net $again { reroute $net }
+  puts "Patch: [llength $markers] markers, [llength $again] of their nets routed again ([join [lmap net $again {$net getName}] {, }]), pass $pass"
+  detailed_route -output_drc $build/6_1_patch_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }

@@ -234,6 +234,9 @@ set patch_neighbour_span 20
 # tiles, and the blockages stood closer than 0.072 um to the next
 # tracks' crossings (6 more).
 set patch_route_markers 0
+# Rounds of routing the markers' nets again after the patch's route
+# (flow/eco_patch.tcl)
+set patch_marker_rounds 2
 # Hold misses left by the ECO are mended first by slower flavours on
 # their paths, which move no wire (flow/eco_fixes.tcl): in a study on run
 # 023's signed-off database, 4 such swaps met its 4 endpoints at FF with

@@ -128,6 +128,7 @@ set patch_strap_trim_reach 0
 set patch_marker_stacks 0
 set patch_wire_edits {}
 set patch_clock_branches 1
+set patch_marker_rounds 0
 # port buffers moved beside their ports once the scan chains are stitched
 set port_buffers_at_ports 0
 set port_buffer_reach 50
