@@ -615,6 +615,18 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Each south strip strap then ends at its last via, a quarter of its
+# width past the cut, where it ended on the lower tiles' edge: the
+# ingress crossings climb to M7 on the track 0.04 um beside those ends,
+# where the kit's spacing table asks 0.072 um (7 M7 markers in run 023's
+# detailed route, 6 in run 022's). The patch cut the same ends on run
+# 023's ECO database, and check_drc in boxes round the 7 markers then
+# read none (flow/eco_fixes.tcl).
+if {$strap_trim_layer ne ""} {
+  source flow/eco_fixes.tcl
+  puts "Strap ends cut back: [trim_strap_ends $strap_trim_layer $strap_trim_reach] on $strap_trim_layer"
+}
+
 # Bumps: on a 50 um grid from (25, 25) um, VDD where i + j is even. Each
 # feeds its own net's M9 straps where they pass fully under its pad, so
 # the supply pins are those feed points.

@@ -251,9 +251,14 @@ set hold_patch_cell_limit 0
 set patch_slew_layers M6-M7
 set patch_slew_nets 1
 # South strip strap ends on M7 at the lower tiles' edge are cut back to
-# their last via, 0.5 um at most below the edge, and the supply via
-# stacks at spacing markers with scan enable nets go: run 023's 7 M7 and
-# 2 M3 markers (flow/eco_fixes.tcl).
+# their last via, 0.5 um at most below the edge, at the floorplan
+# (flow/cluster_floorplan.tcl), so that the detailed route sees them: run
+# 023's 7 M7 markers. The patch does the same on a database floorplanned
+# before (none to cut otherwise), and takes out the supply via stacks at
+# spacing markers with scan enable nets: run 023's 2 M3 markers
+# (flow/eco_fixes.tcl).
+set strap_trim_layer M7
+set strap_trim_reach 0.5
 set patch_strap_trim_layer M7
 set patch_strap_trim_reach 0.5
 set patch_marker_stacks 1
@@ -263,22 +268,16 @@ set patch_marker_stacks 1
 # clock leaves of up to 15 pins and would come after the hold swaps had
 # been chosen.
 set patch_clock_branches 0
-# Wire edits of run 023's route. u_ingress5.out_valid climbed to M7 on
+# Wire edits of a route, by net: pairs of a DEF wire statement and its
+# replacement (flow/eco_fixes.tcl). A route that does not have the old
+# statements stops the patch (FLW-0084), so the list belongs to one route.
+# Run 023's held seven for u_ingress5.out_valid, which climbed to M7 on
 # one track, jogged on M6 1.5 um inside u_tile4 (a short with the tile's
-# VSS and obstruction) and went on up the next track; the jog moves down
-# to the M6 wire under the tile's edge, where the net already runs. A
-# route that does not have these statements stops the patch (FLW-0084).
-set patch_wire_edits {
-  u_ingress5.out_valid {
-    {M7 ( 354640 14928 ) ( * 16656 )} {}
-    {M6 ( 354640 14928 ) ( 355500 * )} {M6 ( 354512 14928 ) ( 355500 * )}
-    {M7 ( 354512 16656 ) ( * 141456 )} {M7 ( 354512 14928 ) ( * 141456 )}
-    {M6 ( 354512 16656 ) ( 354640 * )} {}
-    {M6 ( 354640 16656 ) VIA67} {}
-    {M6 ( 354640 14928 ) VIA67} {M6 ( 354512 14928 ) VIA67}
-    {M6 ( 354512 16656 ) VIA67} {}
-  }
-}
+# VSS and obstruction) and went on up the next track; the edit moved the
+# jog down to the M6 wire under the tile's edge (check_drc clean round
+# it). The floorplan's strap ends changed after that route, so the next
+# route is read before any edit is named here.
+set patch_wire_edits {}
 # port buffers moved beside their ports once the scan chains are stitched
 set port_buffers_at_ports 1
 set port_buffer_reach 50

@@ -120,3 +120,5 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 023,58ef83c,ppr_cluster,patch,24,,,,,92,,,,"the same patch without the routed markers' nets (272 nets); 81 new markers beside the hold cells in the south strip and the channel east of u_tile4; not signed off"
 023,a285f01,ppr_cluster,sign-off,24,5.7,0.0,-2.5,,11,,5034,,"SIGNOFF FAIL, 24 passed, on the ECO database (no patch): setup met at every corner, drc and ir pass (VDD 1.68%, VSS 1.80%); failed: lvs (1 short VSS to u_ingress5.out_valid), clocks (clock-pin slew 68.2 ps at TT on 2 reset synchronizer flops); open: routing (11), slack (hold on 4), electrical (5 slew pins at SS); record rewritten"
 023,a285f01,ppr_cluster,own checks,24,5.5,,-8.8,,,,,,"flat timing hold -8.8 ps at FF (func), -2.5 ps (shift), setup met; clock insertion 526.7 ps at SS, skew 89.3/81.2/79.9 ps at SS/TT/FF (met), strip to port -42.4/-32.4/38.0 ps; per-instance IR worst u_tile6 VSS 2.04%"
+023,1b82791,ppr_cluster,patch,24,,,,,0,,,,"22 threshold swaps for hold and no delay cell, 1 clock leaf copy; no marker, but the 4 slew nets left with no wire (no guides from the incremental route); finish stopped at FLW-0031 (RVT not read); sign-off stopped"
+023,dbb34df,ppr_cluster,patch,24,5.8,,1.0,,8,,,,"slew nets given a global route of their own on M6-M7: no net over the slew limit, 8 markers on the rerouted slew nets; the full sign-off on it was lost with the machine"
