@@ -40,6 +40,14 @@ its ECO database on run 014's tile. The patch stage's route did not
 converge on it (189 markers, and 92 with the flow of commit 58ef83c,
 against the ECO database's 11), so the database signed off has no
 patch; since commit 58ef83c the finish stage makes that choice itself.
+Since commit 1b82791 the patch mends hold by slower threshold flavours
+and nets over the slew limit by routing them again on M6 and M7, with
+no delay cells (runs/025_patch_without_new_cells.rst). On run 023's ECO
+database its second try read hold +1.0 ps and no net over the slew
+limit in its own session, with 8 router markers on the rerouted nets;
+that try's sign-off and two later tries were lost when the machine was
+replaced, and both levels are rebuilt from the repository for the next
+sign-off. The figures below are run 023's and run 014's.
 
 * Tile: SIGNOFF PASS. Setup +5.5 ps at SS, hold +1.6 ps at FF, clock
   slew 58.3 ps at TT (limit 60), no router or DRC marker, 23.76 mW.
@@ -49,9 +57,10 @@ patch; since commit 58ef83c the finish stage makes that choice itself.
   levels, function, equivalence, crossings and power pass. The failures
   that remain:
   * hold -2.5 ps at FF on 4 endpoints (6.8 ps in all), which the patch
-    mends but whose route does not converge; a study with four cells
+    mends but whose route did not converge; a study with four cells
     swapped to the RVT flavour, which moves no wire, read all four met
-    (run record), and is not yet in the flow;
+    (run record), and the patch now makes such swaps (not yet signed
+    off);
   * clock-pin slew 68.2 ps at TT (limit 60) on the 2 reset synchronizer
     flops, which the patch moves to a copied leaf;
   * LVS: 1 short, VSS to u_ingress5.out_valid on V6 over u_tile4's
