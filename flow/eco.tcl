@@ -1,6 +1,8 @@
 # Timing ECO on the routed database: repair on extracted parasitics, then
 # detailed routing again
 source flow/load.tcl
+# settings of the ECO, the patch and the finish (not keyed by earlier stages)
+source flow/${level}_patch_settings.tcl
 source flow/checks.tcl
 source flow/blocks.tcl
 

@@ -2,6 +2,8 @@
 # clock pins over the slew limit and hold misses. Only the new cells
 # move, and only the nets that they touch are routed again.
 source flow/load.tcl
+# settings of the ECO, the patch and the finish (not keyed by earlier stages)
+source flow/${level}_patch_settings.tcl
 source flow/checks.tcl
 source flow/blocks.tcl
 source flow/eco_fixes.tcl

@@ -1,5 +1,7 @@
 # Final database, netlist and DEF for sign-off and stream-out
 source flow/load.tcl
+# settings of the ECO, the patch and the finish (not keyed by earlier stages)
+source flow/${level}_patch_settings.tcl
 source flow/checks.tcl
 source flow/blocks.tcl
 

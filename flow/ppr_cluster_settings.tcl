@@ -165,17 +165,6 @@ set clock_branch_trees {
   * {20 BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL 0}
 }
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
-# After routing, early branches are slowed by swapping their delay
-# buffers to these flavours, in order, until within the tolerance (ps)
-# of the tiles' port registers (flow/clock_branches.tcl). Run 015 came
-# out of routing with its south strip about 55 ps early against them.
-set clock_trim_masters {BUFx4_ASAP7_75t_L}
-set clock_trim_tolerance 8
-# At the patch, a leaf later than the tiles' latest flop by more than the
-# tolerance is fed from a node of its branch within the reach (um), and
-# more late leaves than the limit stop the stage.
-set clock_pull_reach 20
-set clock_pull_limit 6
 set clock_wire_layer M6
 set clock_cell_padding 0
 # The clock-net repair's own limit of 108 um put BUFx2 and BUFx3
@@ -195,89 +184,19 @@ set route_threads 12
 # Detailed routing runs to convergence, as at the tile (run 011 stopped
 # after four rounds with 631 markers).
 set route_iterations 30
-# The ECO stage swaps thresholds only and keeps the routing.
-set eco_reroute 0
 set fill_cells {}
 foreach flavor {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavor
   }
 }
-# Patch after the ECO: clock pin slew at TT, and hold misses at FF only,
-# since a margin there put delay cells on ingress inputs whose setup at SS
-# the patch session (TT and FF) does not see.
-# The ECO and patch sessions read the constraints after the routed
-# parasitics, so that the port budgets' reference register is sign-off's
-# (flow/eco_patch.tcl).
-set constraints_after_parasitics 1
-set clock_patch_slew 55
-set clock_patch_buffer BUFx8_ASAP7_75t_SL
-# the clock pins' slew at TT alone, sign-off's corner for it, since the
-# patch loads SS as well
-set clock_patch_corner TT
-set hold_patch_margin 0
-# Paths from the tiles' registers read up to 7 ps worse in flat timing
-# than on the tile's view (run 018).
-set hold_patch_tile_margin 8
-set hold_patch_limit 300
-# Nets of the cells beside a new one are routed again only when short:
-# at most this many pins and this span (um) of their pins
-# (flow/eco_patch.tcl, from run 022's patch).
-set patch_neighbour_pins 8
-set patch_neighbour_span 20
-# The routed markers' signal nets are not routed again in the patch
-# (flow/eco_patch.tcl). Run 023's patch did so for its 7 M7 markers at
-# the south strip straps' ends, with each offending track blocked: the 7
-# ingress crossings, which run from the south edge to the upper tiles
-# mostly on M7 over the lower ones, came back with 100 markers on them,
-# most of them M7 shorts with the crossings that they met over the
-# tiles, and the blockages stood closer than 0.072 um to the next
-# tracks' crossings (6 more).
-set patch_route_markers 0
-# Rounds of routing the markers' nets again after the patch's route
-# (flow/eco_patch.tcl)
-set patch_marker_rounds 2
-# Hold misses left by the ECO are mended first by slower flavours on
-# their paths, which move no wire (flow/eco_fixes.tcl): in a study on run
-# 023's signed-off database, 4 such swaps met its 4 endpoints at FF with
-# setup through the cells over 363 ps at SS. A swap stands while setup
-# through the cell keeps 20 ps at the patch's timer. Delay cells go only
-# where a miss stays under sign-off's limit after the swaps.
-set hold_patch_vt_swap 1
-set hold_patch_swap_setup_margin 20
-set hold_patch_cell_limit 0
-# Nets over the slew limit are routed again on the clock layers (M6 and
-# M7): run 023's worst (394.5 ps at SS) ran 128 um on M3.
-set patch_slew_layers M6-M7
-set patch_slew_nets 1
 # South strip strap ends on M7 at the lower tiles' edge are cut back to
 # their last via, 0.5 um at most below the edge, at the floorplan
 # (flow/cluster_floorplan.tcl), so that the detailed route sees them: run
-# 023's 7 M7 markers. The patch does the same on a database floorplanned
-# before (none to cut otherwise), and takes out the supply via stacks at
-# spacing markers with scan enable nets: run 023's 2 M3 markers
-# (flow/eco_fixes.tcl).
+# 023's 7 M7 markers (flow/eco_fixes.tcl; the patch's own cut is in
+# flow/ppr_cluster_patch_settings.tcl).
 set strap_trim_layer M7
 set strap_trim_reach 0.5
-set patch_strap_trim_layer M7
-set patch_strap_trim_reach 0.5
-set patch_marker_stacks 1
-# The patch leaves the top's clock branches as the ECO stage trimmed them
-# (flow/clock_branches.tcl): run 023 met sign-off's skew and port skew
-# without the patch's further shortening and pulling, which reroutes
-# clock leaves of up to 15 pins and would come after the hold swaps had
-# been chosen.
-set patch_clock_branches 0
-# Wire edits of a route, by net: pairs of a DEF wire statement and its
-# replacement (flow/eco_fixes.tcl). A route that does not have the old
-# statements stops the patch (FLW-0084), so the list belongs to one route.
-# Run 023's held seven for u_ingress5.out_valid, which climbed to M7 on
-# one track, jogged on M6 1.5 um inside u_tile4 (a short with the tile's
-# VSS and obstruction) and went on up the next track; the edit moved the
-# jog down to the M6 wire under the tile's edge (check_drc clean round
-# it). The floorplan's strap ends changed after that route, so the next
-# route is read before any edit is named here.
-set patch_wire_edits {}
 # port buffers moved beside their ports once the scan chains are stitched
 set port_buffers_at_ports 1
 set port_buffer_reach 50

@@ -102,6 +102,7 @@ set pairs 0
 set unpaired 0
 set offset_worst 0.0
 set offset_where ""
+set tile_offsets {}
 foreach tile $tiles {
   set tile_pairs 0
   foreach boundary [get_pins $tile/*] {
@@ -122,6 +123,11 @@ foreach tile $tiles {
     foreach start $starts {
       foreach end $ends {
         set offset [expr {[dict get $flop_arrival $end] - [dict get $flop_arrival $start]}]
+        if {![dict exists $tile_offsets $tile]} {
+          dict set tile_offsets $tile [list $offset $offset]
+        }
+        lassign [dict get $tile_offsets $tile] low high
+        dict set tile_offsets $tile [list [expr {min($low, $offset)}] [expr {max($high, $offset)}]]
         if {abs($offset) >= abs($offset_worst)} {
           set offset_worst $offset
           set offset_where "$start to $end"
@@ -180,6 +186,11 @@ puts $file [format "tile_skew_ps %.1f plan %.0f" $tile_skew_worst $plan_tile_ske
 puts $file [format "tile_pin_skew_ps %.1f plan %.0f" $pin_skew $plan_pin_skew]
 puts $file [format "port_register_offset_ps %.1f limit %.0f (%s)" $offset_worst $limit_offset $offset_where]
 puts $file "port_register_pairs $pairs"
+# the offsets' range at each tile: the early (negative) and late ends
+foreach tile $tiles {
+  lassign [dict get $tile_offsets $tile] low high
+  puts $file [format "port_register_offset_%s_ps %.1f %.1f" $tile $low $high]
+}
 puts $file "port_bits_without_pair $unpaired"
 close $file
 

@@ -1,5 +1,7 @@
 # One hand-off view of a level's final database
 source flow/load.tcl
+# settings of the ECO, the patch and the finish (not keyed by earlier stages)
+source flow/${level}_patch_settings.tcl
 source flow/eco_fixes.tcl
 # the RVT flavour where the patch swaps to it (flow/eco_fixes.tcl)
 if {$hold_patch_vt_swap} {

@@ -1,5 +1,7 @@
 # Netlist and estimated parasitics of a flow stage, in sign-off's folder layout
 source flow/load.tcl
+# settings of the ECO, the patch and the finish (not keyed by earlier stages)
+source flow/${level}_patch_settings.tcl
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
 set out $::env(OUT)/$level

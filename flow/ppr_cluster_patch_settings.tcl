@@ -1,0 +1,88 @@
+# Cluster settings of the ECO, the patch and the finish stages, which
+# only those stages read (flow/eco.tcl, flow/eco_patch.tcl and
+# flow/finish.tcl), so that a change here starts the flow again at the
+# ECO, not at the floorplan, as a change to flow/ppr_cluster_settings.tcl
+# does: every stage reads that file and is keyed on it.
+# After routing, early branches are slowed by swapping their delay
+# buffers to these flavours, in order, until within the tolerance (ps)
+# of the tiles' port registers (flow/clock_branches.tcl). Run 015 came
+# out of routing with its south strip about 55 ps early against them.
+set clock_trim_masters {BUFx4_ASAP7_75t_L}
+set clock_trim_tolerance 8
+# At the patch, a leaf later than the tiles' latest flop by more than the
+# tolerance is fed from a node of its branch within the reach (um), and
+# more late leaves than the limit stop the stage.
+set clock_pull_reach 20
+set clock_pull_limit 6
+# The ECO stage swaps thresholds only and keeps the routing.
+set eco_reroute 0
+# Patch after the ECO: clock pin slew at TT, and hold misses at FF only,
+# since a margin there put delay cells on ingress inputs whose setup at SS
+# the patch session (TT and FF) does not see.
+# The ECO and patch sessions read the constraints after the routed
+# parasitics, so that the port budgets' reference register is sign-off's
+# (flow/eco_patch.tcl).
+set constraints_after_parasitics 1
+set clock_patch_slew 55
+set clock_patch_buffer BUFx8_ASAP7_75t_SL
+# the clock pins' slew at TT alone, sign-off's corner for it, since the
+# patch loads SS as well
+set clock_patch_corner TT
+set hold_patch_margin 0
+# Paths from the tiles' registers read up to 7 ps worse in flat timing
+# than on the tile's view (run 018).
+set hold_patch_tile_margin 8
+set hold_patch_limit 300
+# Nets of the cells beside a new one are routed again only when short:
+# at most this many pins and this span (um) of their pins
+# (flow/eco_patch.tcl, from run 022's patch).
+set patch_neighbour_pins 8
+set patch_neighbour_span 20
+# The routed markers' signal nets are not routed again in the patch
+# (flow/eco_patch.tcl). Run 023's patch did so for its 7 M7 markers at
+# the south strip straps' ends, with each offending track blocked: the 7
+# ingress crossings, which run from the south edge to the upper tiles
+# mostly on M7 over the lower ones, came back with 100 markers on them,
+# most of them M7 shorts with the crossings that they met over the
+# tiles, and the blockages stood closer than 0.072 um to the next
+# tracks' crossings (6 more).
+set patch_route_markers 0
+# Rounds of routing the markers' nets again after the patch's route
+# (flow/eco_patch.tcl)
+set patch_marker_rounds 2
+# Hold misses left by the ECO are mended first by slower flavours on
+# their paths, which move no wire (flow/eco_fixes.tcl): in a study on run
+# 023's signed-off database, 4 such swaps met its 4 endpoints at FF with
+# setup through the cells over 363 ps at SS. A swap stands while setup
+# through the cell keeps 20 ps at the patch's timer. Delay cells go only
+# where a miss stays under sign-off's limit after the swaps.
+set hold_patch_vt_swap 1
+set hold_patch_swap_setup_margin 20
+set hold_patch_cell_limit 0
+# Nets over the slew limit are routed again on the clock layers (M6 and
+# M7): run 023's worst (394.5 ps at SS) ran 128 um on M3.
+set patch_slew_layers M6-M7
+set patch_slew_nets 1
+# The same strap ends are cut back by the patch on a database
+# floorplanned before the floorplan did it (none to cut otherwise), and
+# the supply via stacks at spacing markers with scan enable nets go: run
+# 023's 2 M3 markers (flow/eco_fixes.tcl).
+set patch_strap_trim_layer M7
+set patch_strap_trim_reach 0.5
+set patch_marker_stacks 1
+# The patch leaves the top's clock branches as the ECO stage trimmed them
+# (flow/clock_branches.tcl): run 023 met sign-off's skew and port skew
+# without the patch's further shortening and pulling, which reroutes
+# clock leaves of up to 15 pins and would come after the hold swaps had
+# been chosen.
+set patch_clock_branches 0
+# Wire edits of a route, by net: pairs of a DEF wire statement and its
+# replacement (flow/eco_fixes.tcl). A route that does not have the old
+# statements stops the patch (FLW-0084), so the list belongs to one route.
+# Run 023's held seven for u_ingress5.out_valid, which climbed to M7 on
+# one track, jogged on M6 1.5 um inside u_tile4 (a short with the tile's
+# VSS and obstruction) and went on up the next track; the edit moved the
+# jog down to the M6 wire under the tile's edge (check_drc clean round
+# it). The floorplan's strap ends changed after that route, so the next
+# route is read before any edit is named here.
+set patch_wire_edits {}
