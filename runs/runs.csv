@@ -122,3 +122,9 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 023,a285f01,ppr_cluster,own checks,24,5.5,,-8.8,,,,,,"flat timing hold -8.8 ps at FF (func), -2.5 ps (shift), setup met; clock insertion 526.7 ps at SS, skew 89.3/81.2/79.9 ps at SS/TT/FF (met), strip to port -42.4/-32.4/38.0 ps; per-instance IR worst u_tile6 VSS 2.04%"
 023,1b82791,ppr_cluster,patch,24,,,,,0,,,,"22 threshold swaps for hold and no delay cell, 1 clock leaf copy; no marker, but the 4 slew nets left with no wire (no guides from the incremental route); finish stopped at FLW-0031 (RVT not read); sign-off stopped"
 023,dbb34df,ppr_cluster,patch,24,5.8,,1.0,,8,,,,"slew nets given a global route of their own on M6-M7: no net over the slew limit, 8 markers on the rerouted slew nets; the full sign-off on it was lost with the machine"
+024,dd252a0,ppr_tile,placement,24,-13.2,-127.0,11.4,,,48079,7845,0.517,rebuilt from a clean checkout on a new machine; matches run 014
+024,dd252a0,ppr_tile,clock tree,24,-33.4,-40.9,3.5,,,50458,8271,0.545,
+024,dd252a0,ppr_tile,global route repaired,24,5.8,0.0,1.3,0,,50588,8284,0.546,
+024,dd252a0,ppr_tile,detailed route,24,,,,0,0,,,,six rounds (29995 7799 7008 387 24 0) in 61 minutes
+024,dd252a0,ppr_tile,patch,24,,,0.2,,0,,,,four clock pins to sibling leaves; 23 HB1 cells on ingress hold misses; four rounds (1678 120 86 0)
+024,dd252a0,ppr_tile,sign-off,24,5.7,0.0,1.6,,0,50611,8232,0.546,SIGNOFF PASS: 27 checks (-j 6, 17 minutes); clock slew 58.8 ps; power 23.76 mW; IR VDD 0.537% VSS 0.503%

@@ -25,10 +25,10 @@ ppr_tile,core_area_um2,15165.2
 ppr_tile,die_area_um2,15719.1
 ppr_tile,excepted_endpoints,0
 ppr_tile,exceptions,1
-ppr_tile,hold_slack_ns,0.00157
+ppr_tile,hold_slack_ns,0.001645
 ppr_tile,period_ns,0.8333
-ppr_tile,power_mw,23.7559
-ppr_tile,setup_slack_ns,0.00552
+ppr_tile,power_mw,23.7558
+ppr_tile,setup_slack_ns,0.005699
 ppr_tile,synth_cells,37432
 ppr_tile,timed_endpoints,39154
-ppr_tile,wire_length_um,653383
+ppr_tile,wire_length_um,653352

@@ -137,7 +137,7 @@ from detailed routing on, and the run-023 figures from commit a285f01
 | model/ | reference model (SystemVerilog package) |
 | tb/ | self-checking cluster testbench; gate-level scan and reset benches |
 | constraints/ | SDC of both levels, modes func and shift |
-| flow/ | Yosys and OpenROAD scripts, one per stage, and the settings of each level |
+| flow/ | Yosys and OpenROAD scripts, one per stage, and the settings of each level (LEVEL_settings.tcl, which every stage reads, and LEVEL_patch_settings.tcl, which only the ECO, patch and finish read) |
 | scripts/ | the project's own checks and analyses |
 | signoff/ | sign-off configuration, the specification's limits, the pending list |
 | designs/ | design descriptions for sign-off |
@@ -168,3 +168,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Only `SIGNOFF PASS` from
 
 `make test` is the test command that CI runs. Build output goes to
 `build/`, which may be a link to a cache folder.
+
+Each stage runs again only when the content of a file that it reads
+changes (its key, in the Makefile). From a clean checkout on 15 cores,
+the tile took 1 h 56 min to its views (run 024: synthesis at
+11:02, views at 12:58), and the top took about 5 h in run 023, 3 h of
+it in detailed routing at 12 threads; `make signoff` from a clean
+checkout therefore runs about 8 hours with both sign-off runs.
