@@ -23,9 +23,10 @@ units, router markers and congestion maps).
 ## Status
 
 The tile (`ppr_tile`) is **signed off**: `signoff run` gave SIGNOFF
-PASS with 27 checks on run 014's database, which `make` rebuilt from
-the committed flow on a new machine, and `signoff run --release` gave
-SIGNOFF PASS with 28 checks on the same database (run 022's session).
+PASS with 27 checks on run 024's database, which `make` built from a
+clean checkout of commit dd252a0 on a new machine (as it had for run
+014), and `signoff run --release` gave SIGNOFF PASS with 28 checks on
+run 014's database (run 022's session).
 The cluster (`ppr_cluster`) is **not signed off**, and release 1.0 has
 not been made. The RTL is frozen at commit 02eba5b, with four changes
 in the top since the first freeze that sign-off and global routing
@@ -49,8 +50,9 @@ that try's sign-off and two later tries were lost when the machine was
 replaced, and both levels are rebuilt from the repository for the next
 sign-off. The figures below are run 023's and run 014's.
 
-* Tile: SIGNOFF PASS. Setup +5.5 ps at SS, hold +1.6 ps at FF, clock
-  slew 58.3 ps at TT (limit 60), no router or DRC marker, 23.76 mW.
+* Tile: SIGNOFF PASS (run 024). Setup +5.7 ps at SS, hold +1.6 ps at
+  FF, clock slew 58.8 ps at TT (limit 60), no router or DRC marker,
+  23.76 mW, static drop 0.537% (VDD) and 0.503% (VSS).
 * Cluster: SIGNOFF FAIL with 24 checks passed. Setup is met at every
   corner (+5.7 ps at SS; run 022: -73.1 ps on the reset fan-out), and
   DRC, the static IR drop (VDD 1.68%, VSS 1.7991%, at most 1.8%),
@@ -99,13 +101,14 @@ the flow at commit 62a63ac, the run-013 figures from commit 6de9091,
 the run-014 figures from commit 309e4d8, the run-015 figures from
 commit fb59f2b, the run-018 figures from commit eba97c2, the run-022
 figures from commit a071bde through global route and commit a285f01
-from detailed routing on, and the run-023 figures from commit a285f01
-(both on their ECO databases, without the patch).
+from detailed routing on, the run-023 figures from commit a285f01
+(both on their ECO databases, without the patch), and the run-024
+figures (the tile) from commit dd252a0.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, tile | 833 ps | met: setup +5.5 ps at sign-off | 014 sign-off |
-| hold, tile, at FF | 8 ps uncertainty | met: +1.6 ps | 014 sign-off |
+| core clock at SS, tile | 833 ps | met: setup +5.7 ps at sign-off (run 014: +5.5 ps) | 024 sign-off |
+| hold, tile, at FF | 8 ps uncertainty | met: +1.6 ps | 024 sign-off |
 | core clock, cluster | 833 ps | setup met: +5.7 ps at SS (run 022: -73.1 ps on the reset fan-out); hold -2.5 ps at FF on 4 endpoints (no patch) | 023 sign-off |
 | flat timing, both levels | 833 ps | func: setup +5.5 ps at SS, +152.0 ps at FF; hold +9.4 ps at SS, -8.8 ps at FF (shift: hold +21.1 ps at SS, -2.5 ps at FF; setup met); no patch | 023, make flat-timing |
 | throughput | 2.0 cycles per descriptor | 2.000 | bench, test=workload |
@@ -117,13 +120,13 @@ from detailed routing on, and the run-023 figures from commit a285f01
 | insertion, tile pin to flop | 290 ps planned | 256.8 ps at SS | 014 sign-off |
 | insertion and skew across both levels | 595 ps, skew 100 ps | cluster pin to tile pin 253.7 ps (met, limit 270), to any flop 526.7 ps (met), skew over all flops 89.3 ps at SS, 81.2 ps at TT, 79.9 ps at FF (met), strip flop to its tile's port register -42.4 ps at SS and 38.0 ps at FF (limit 20 ps) | 023, make clock-insertion |
 | skew | 100 ps | tile 54.7 ps (014); top 45.7 ps, and its port registers within sign-off's limit (023) | 014, 023 sign-off |
-| clock-pin slew at TT | 60 ps | tile 58.3 ps (met, run 014); top 68.2 ps on the 2 reset synchronizer flops (run 023; run 022: 57.0 ps) | 014, 023 sign-off |
+| clock-pin slew at TT | 60 ps | tile 58.8 ps (met, run 024); top 68.2 ps on the 2 reset synchronizer flops (run 023; run 022: 57.0 ps) | 014, 023 sign-off |
 | Vt mix | SLVT at most 25% | 5.60% of cells (22,534 of 402,057 at both levels) | 011, make slvt-share |
-| static IR drop, tile | 0.6% of the 2.4% | 0.537% at 23.76 mW | 014 sign-off |
+| static IR drop, tile | 0.6% of the 2.4% | 0.537% (VDD) at 23.76 mW | 024 sign-off |
 | static IR drop, top | 1.8% of the 2.4% | met: 1.68% on VDD, 1.7991% on VSS, with every tile drawing 23.76 mW (run 022: 1.34% and 1.78%) | 023 sign-off |
 | static IR drop per instance | 3% at 1.25 x peak | met: worst u_tile6 VSS 2.04% (14.30 mV at 1.25 times); every instance 1.50% to 2.04% | 023, make ir-table |
-| tile power at TT, workload | about 22 mW | 23.76 mW | 014 sign-off |
-| DRC, tile | no class beyond a stock block's | passes; no router marker, no short | 014 sign-off |
+| tile power at TT, workload | about 22 mW | 23.76 mW | 024 sign-off |
+| DRC, tile | no class beyond a stock block's | passes; no router marker, no short | 024 sign-off |
 | DRC, cluster | no class beyond a stock block's | met: no marker outside the stock classes in sign-off's sample of 337 of 1,682 windows; 11 router markers; LVS fails on 1 short (VSS to u_ingress5.out_valid) | 023 sign-off |
 | global-route overflow, cluster | none | met: none (runs 018, 020 to 023; run 019: 5) | 018 to 023 |
 | mutants | at least 85% caught | tile passes, one survivor (a counter's bit 31) in run 014's draw; cluster 100% of its draw | 014, 022 sign-off |
