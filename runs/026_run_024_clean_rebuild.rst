@@ -1,0 +1,122 @@
+Run 024: both levels rebuilt from a clean checkout on a new machine
+=================================================================
+
+The machine that held runs 014 to 023 and their databases was replaced,
+so ``make`` rebuilt both levels from the repository into an empty build
+folder: the tile through its views and sign-off, and the top through
+global route and into detailed route. This is the first run of the
+tile from a clean checkout since run 014, and the first of the top with
+the floorplan's own strap-end cut (commit dd252a0).
+
+The tile
+--------
+
+``make ppr_tile`` at commit dd252a0 took 1 h 56 min (synthesis at
+11:02, views at 12:58), at 4 threads outside detailed routing and 10
+in it. Every stage up to the ECO matches run 014 figure for figure
+(placement -13.2 ps, clock tree -33.4 ps, global route repaired +5.8 ps
+and hold +1.3 ps with 50,588 cells; detailed route in six rounds,
+29,995, 7,799, 7,008, 387, 24 and 0 markers, in 61 minutes). The
+patch, whose code changed since run 014 (the tile's settings leave its
+new parts off), made the same moves as run 014's: four clock pins to
+sibling leaves and 23 HB1 cells on ingress hold misses. Its route took
+four rounds (1,678, 120, 86, 0) where run 014's took seven.
+
+``signoff run signoff/ppr_tile.toml --record`` (-j 6, 17 minutes) gave
+SIGNOFF PASS with 27 checks:
+
+===============  ====================  ====================
+figure           run 014               run 024
+===============  ====================  ====================
+setup at SS      +5.5 ps               +5.7 ps
+hold at FF       +1.6 ps               +1.6 ps
+clock-pin slew   58.3 ps at TT         58.8 ps at TT (60)
+static drop      0.537%                VDD 0.537%, VSS 0.503%
+power at TT      23.76 mW              23.76 mW
+wire length      653,383 um            653,352 um
+===============  ====================  ====================
+
+The settings split (below) changed the key of the tile's ECO, patch
+and finish stages, so they were run again at commit 6b03d4e in a copy
+of the build folder. The DEF, netlist, LEF and the three Liberty views
+came out byte for byte the same, and the SPEF files differed only in
+their date line; the databases and GDS differ in their binary stamps.
+The copy's outputs and keys replaced the first ones, and the tile was
+signed off again on them (-j 3), so that the sign-off record names the
+files that the top reads.
+
+Settings split
+--------------
+
+Every stage reads the level's settings file, and its key holds that
+file, so a change to a patch setting (such as the wire edits, which
+name one route's statements) started the top again at the floorplan:
+about five hours. The settings that only the ECO, patch and finish read
+now stand in ``flow/ppr_cluster_patch_settings.tcl``, which only those
+stages read. The tile's stay in its main settings, since moving them
+would change the key of every tile stage, and its patch settings file
+says so.
+
+The top
+-------
+
+The floorplan cut 232 strap ends on M7 back to their last via (VDD
+straps to y 14.917 um, above the via stack of the rail at 14.85 um;
+VSS straps to 14.647 um), the cut that the patch had made on run 023's
+ECO database. The top then ran as run 023 did:
+
+=====================  =====================  =====================
+stage                  run 023                run 024
+=====================  =====================  =====================
+placement              -1.8 ps, 24,695 cells  +0.6 ps, 24,686 cells
+clock tree             -18.5 ps, hold -21.6   -8.9 ps, hold +4.2
+global route           -29.4 ps, 749 mm       -11.0 ps, 749 mm
+global route repaired  +2.5 ps, hold +5.0     -2.8 ps, hold +5.1
+overflow               none                   none
+=====================  =====================  =====================
+
+The estimate after the repair reads setup 2.8 ps short at SS, where
+run 023 read +2.5 ps and came out of detailed routing at +4.8 ps.
+Detailed routing started at 13:27 (12 threads).
+
+Strip flops against the tiles' port registers, at global route
+----------------------------------------------------------------
+
+Run 023's clock-insertion check missed the strip-to-port offset (-42.4
+ps at SS, 38.0 ps at FF, against 20 either way), and run 018's
+arrivals had shown that no shift of the strip leaves met both corners.
+To find out why, ``scripts/clock_insertion.tcl`` was run on run 024's
+global-route database: the top's netlist with the flow's placement
+estimates (scripts/stage_views.tcl, the clock wires estimated on M6)
+and the tile's sign-off netlist and parasitics, with an added breakdown
+of the pairs by kind (a copy of the script outside the repository; the
+committed script now gives the range at each tile). An offset is the
+capturing register's clock arrival minus the launching one's, so that
+for the 4,168 ingress pairs it is the tile's register minus the strip
+flop, and for the 736 descriptor pairs the strip flop minus the tile's
+register.
+
+======  ========  ==============================  ==============================
+corner  kind      range                           median
+======  ========  ==============================  ==============================
+SS      ingress   -0.4 to 44.0 ps                 14.5 ps
+SS      desc.     8.9 to 45.2 ps                  22.5 ps
+FF      ingress   8.1 to 53.9 ps                  29.7 ps
+FF      desc.     0.1 to 36.2 ps                  16.9 ps
+======  ========  ==============================  ==============================
+
+Every tile shows the same range (0 to 45 ps at SS, 0 to 54 ps at FF);
+the tile pins lie within 11.1 ps of each other at SS and 17.4 ps at FF.
+So the miss is not a tile that runs early or late: each kind's pairs
+spread over 36 to 46 ps, about the width of the whole window (40 ps),
+and their centre moves with the corner in opposite directions for the
+two kinds. All descriptor flops hang on the north strip's branch and all
+ingress flops on the south strip's, and both branches are balanced to
+the tiles' latest register (the timing view's max_clock_tree_path,
+262.3 ps at SS, where its min_clock_tree_path is 201.0 ps), not to the
+registers that they pair with. Balancing each strip to the middle of
+its own pairs would centre SS, but the spread alone (44.4 ps for the
+ingress pairs at SS, 45.8 ps at FF) leaves no room: the flops would
+need targets by bit, taken from the tile's own arrival at each port's
+register at both corners, which the tile's views do not carry. That is
+the next step for this miss, not yet in the flow.
