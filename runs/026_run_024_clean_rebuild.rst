@@ -109,8 +109,9 @@ Every tile shows the same range (0 to 45 ps at SS, 0 to 54 ps at FF);
 the tile pins lie within 11.1 ps of each other at SS and 17.4 ps at FF.
 So the miss is not a tile that runs early or late: each kind's pairs
 spread over 36 to 46 ps, about the width of the whole window (40 ps),
-and their centre moves with the corner in opposite directions for the
-two kinds. All descriptor flops hang on the north strip's branch and all
+and at FF both strips run earlier against the tiles than at SS (the
+ingress median by 15.2 ps, the descriptor median by 5.6 ps), as paths
+with a larger share of cell delay do. All descriptor flops hang on the north strip's branch and all
 ingress flops on the south strip's, and both branches are balanced to
 the tiles' latest register (the timing view's max_clock_tree_path,
 262.3 ps at SS, where its min_clock_tree_path is 201.0 ps), not to the
