@@ -121,3 +121,33 @@ ingress pairs at SS, 45.8 ps at FF) leaves no room: the flops would
 need targets by bit, taken from the tile's own arrival at each port's
 register at both corners, which the tile's views do not carry. That is
 the next step for this miss, not yet in the flow.
+
+The clock arrivals behind those offsets, in the same sessions (times
+from the cluster pin, u_tile0 for the tile's registers; the other tiles
+read alike):
+
+==================================  ====================  ====================
+registers                           SS                    FF
+==================================  ====================  ====================
+south strip (4,096 ingress flops)   489.3 to 494.5 ps     326.4 to 330.4 ps
+u_tile0 beat_data (512)             497.0 to 530.2 ps     353.1 to 381.1 ps
+north strip (384 descriptor flops)  514.8 to 522.3 ps     355.0 to 359.3 ps
+u_tile0 desc_data (43)              482.2 to 483.6 ps     339.6 to 341.3 ps
+==================================  ====================  ====================
+
+Both strips are tight (5 to 8 ps). The descriptor strip runs 31 to 40
+ps after the tile's descriptor registers at SS and 14 to 20 ps after
+them at FF: it is balanced to the tile's latest register, and the
+descriptor registers are among the earliest. Balanced to those
+registers instead, it would meet the window at both corners. The
+ingress side has two causes: the tile's own beat_data registers spread
+over 33 ps at SS and 28 ps at FF, most of the window, and the south
+strip's path scales from SS to FF by 1.50 (491.0 to 327.6 ps at the
+median) where the tile's path to beat_data scales by 1.40 (505.4 to
+361.5 ps): the strip's delay buffers (BUFx4, SLVT) ahead of its root
+make up more of its delay than cells do of the tile's, so a strip
+centred at one corner is off at the other. Closing it needs the tile's
+port registers balanced among themselves and a strip path that scales
+as the tile's does (for example a branch fed beside each tile's clock
+pin through buffers like the tile's own tree), which is a change of
+both levels' trees and has not been tried.
