@@ -146,7 +146,10 @@ strip's path scales from SS to FF by 1.50 (491.0 to 327.6 ps at the
 median) where the tile's path to beat_data scales by 1.40 (505.4 to
 361.5 ps): the strip's delay buffers (BUFx4, SLVT) ahead of its root
 make up more of its delay than cells do of the tile's, so a strip
-centred at one corner is off at the other. Closing it needs the tile's
+centred at one corner is off at the other. All 512 beat_data registers of
+u_tile0 sit behind nine buffer stages (BUFx8, BUFx12 and BUFx24) and no
+clock gate, so their spread is the tree's own skew between its leaves.
+Closing it needs the tile's
 port registers balanced among themselves and a strip path that scales
 as the tile's does (for example a branch fed beside each tile's clock
 pin through buffers like the tile's own tree), which is a change of
