@@ -47,8 +47,13 @@ no delay cells (runs/025_patch_without_new_cells.rst). On run 023's ECO
 database its second try read hold +1.0 ps and no net over the slew
 limit in its own session, with 8 router markers on the rerouted nets;
 that try's sign-off and two later tries were lost when the machine was
-replaced, and both levels are rebuilt from the repository for the next
-sign-off. The figures below are run 023's and run 014's.
+replaced. Run 024 rebuilt both levels from the repository (record
+runs/026_run_024_clean_rebuild.rst): the tile signed off again, and
+the top, with the floorplan's own strap-end cut, went through global
+route with no overflow (setup -2.8 ps and hold +5.1 ps by the
+estimate) and into detailed routing, which had 38 markers left after
+eight rounds when this README was last written; it has no sign-off
+yet. The cluster's figures below are run 023's.
 
 * Tile: SIGNOFF PASS (run 024). Setup +5.7 ps at SS, hold +1.6 ps at
   FF, clock slew 58.8 ps at TT (limit 60), no router or DRC marker,
