@@ -154,3 +154,32 @@ port registers balanced among themselves and a strip path that scales
 as the tile's does (for example a branch fed beside each tile's clock
 pin through buffers like the tile's own tree), which is a change of
 both levels' trees and has not been tried.
+
+Long nets at global route
+-------------------------
+
+Run 023's 5 slew pins were long wire-buffer nets that the repair at
+global route had read under the limit with its 45% margin, and the
+patch's reroute of them onto M6 and M7 left markers (run record 025).
+To compare the estimate with the extracted wires once run 024 is
+routed, a study session (outside the flow) routed run 024's repaired
+global-route database again and wrote the estimated slew at SS of each
+signal net whose pins span 80 um or more (2,753 nets). 101 read over
+320 ps: 97 ingress crossings (tile_ing_data, up to 514.0 ps at
+u_tile7/ing_data[353]), 2 tile_rst_n branches (up to 589.5 ps) and 2
+wire-buffer nets (net31560, 357.2 ps; net31603, 326.9 ps). The
+crossings are held from repair (the flow keeps them as placed), and in
+run 023 sign-off read none of them over the limit, while wire-buffer
+nets of this kind came out over it: the estimate errs high on the M7
+crossings and low on the long M3 nets in the channels. The same list
+on the routed and extracted database gives each class its own factor;
+that comparison waits for the route.
+
+Detailed route
+--------------
+
+The detailed route started at 13:27 at 12 threads. Its first rounds
+were much shorter than run 023's (2,499, 1,974, 149, 59, 39, 38, 38
+and 38 markers, about 45 minutes for the first seven, peak 18.0 GB),
+after which the stubborn-tile rounds ran on about two threads' worth of
+work.
