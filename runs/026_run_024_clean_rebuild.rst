@@ -179,7 +179,7 @@ Detailed route
 --------------
 
 The detailed route started at 13:27 at 12 threads. Its first rounds
-were much shorter than run 023's (14,751, 2,499, 1,974, 149, 59, 39, 38, 38
+came down faster than run 023's (15,479, 2,654, 1,963, 224 ...; here 14,751, 2,499, 1,974, 149, 59, 39, 38, 38
 markers in rounds 0 to 7, about an hour, peak 18.0 GB),
 after which the stubborn-tile rounds ran on about two threads' worth of
 work.
