@@ -128,3 +128,7 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 024,dd252a0,ppr_tile,detailed route,24,,,,0,0,,,,six rounds (29995 7799 7008 387 24 0) in 61 minutes
 024,dd252a0,ppr_tile,patch,24,,,0.2,,0,,,,four clock pins to sibling leaves; 23 HB1 cells on ingress hold misses; four rounds (1678 120 86 0)
 024,dd252a0,ppr_tile,sign-off,24,5.7,0.0,1.6,,0,50611,8232,0.546,SIGNOFF PASS: 27 checks (-j 6, 17 minutes); clock slew 58.8 ps; power 23.76 mW; IR VDD 0.537% VSS 0.503%
+024,6b03d4e,ppr_cluster,placement,24,0.6,0.0,37.7,,,24686,130318,0.800,floorplan cut 232 strap ends on M7 back to their last via; run 023: -1.8 ps
+024,6b03d4e,ppr_cluster,clock tree,24,-8.9,-16.2,4.2,,,30453,131037,0.804,run 023: -18.5 ps
+024,6b03d4e,ppr_cluster,global route,24,-11.0,-36.8,-12.1,0,,30463,131038,0.804,first pass 749 mm and no overflow
+024,6b03d4e,ppr_cluster,global route repaired,24,-2.8,-2.8,5.1,0,,31017,131114,0.805,run 023: +2.5 ps; clock insertion by estimate: strip to port 45.2 ps at SS and 53.9 ps at FF (run record 026)
