@@ -135,6 +135,12 @@ north strip (384 descriptor flops)  514.8 to 522.3 ps     355.0 to 359.3 ps
 u_tile0 desc_data (43)              482.2 to 483.6 ps     339.6 to 341.3 ps
 ==================================  ====================  ====================
 
+``make clock-insertion`` now writes these figures for every tile
+(scripts/clock_insertion.tcl, lines port_register_offset_KIND,
+strip_arrival_KIND and tile_arrival_KIND); on the same inputs at SS it
+gives the ingress pairs' tile registers 490.5 to 534.8 ps over all
+eight tiles and the descriptor pairs' 475.7 to 506.3 ps.
+
 Both strips are tight (5 to 8 ps). The descriptor strip runs 31 to 40
 ps after the tile's descriptor registers at SS and 14 to 20 ps after
 them at FF: it is balanced to the tile's latest register, and the

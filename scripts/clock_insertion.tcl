@@ -103,6 +103,9 @@ set unpaired 0
 set offset_worst 0.0
 set offset_where ""
 set tile_offsets {}
+set kind_offsets {}
+set kind_strip {}
+set kind_tile {}
 foreach tile $tiles {
   set tile_pairs 0
   foreach boundary [get_pins $tile/*] {
@@ -123,6 +126,13 @@ foreach tile $tiles {
     foreach start $starts {
       foreach end $ends {
         set offset [expr {[dict get $flop_arrival $end] - [dict get $flop_arrival $start]}]
+        # by kind: the offsets, and the strip's and the tile's arrivals
+        set kind [expr {[string match ing_* $port] ? "ingress" : "descriptor"}]
+        set strip [expr {$kind eq "ingress" ? $start : $end}]
+        set inner [expr {$kind eq "ingress" ? $end : $start}]
+        dict lappend kind_offsets $kind $offset
+        dict set kind_strip $kind $strip [dict get $flop_arrival $strip]
+        dict set kind_tile $kind $inner [dict get $flop_arrival $inner]
         if {![dict exists $tile_offsets $tile]} {
           dict set tile_offsets $tile [list $offset $offset]
         }
@@ -192,6 +202,20 @@ foreach tile $tiles {
   puts $file [format "port_register_offset_%s_ps %.1f %.1f" $tile $low $high]
 }
 puts $file "port_bits_without_pair $unpaired"
+# By kind: an ingress pair's offset is the tile's register minus the
+# strip flop, a descriptor pair's the strip flop minus the tile's
+# register; then the clock arrivals of the strip flops and of the tile
+# registers in those pairs.
+proc spread {values} {
+  set values [lsort -real $values]
+  set n [llength $values]
+  format "%.1f %.1f %.1f" [lindex $values 0] [lindex $values [expr {$n / 2}]] [lindex $values end]
+}
+dict for {kind values} $kind_offsets {
+  puts $file "port_register_offset_${kind}_ps [spread $values] (min median max, [llength $values] pairs)"
+  puts $file "strip_arrival_${kind}_ps [spread [dict values [dict get $kind_strip $kind]]] ([dict size [dict get $kind_strip $kind]] flops)"
+  puts $file "tile_arrival_${kind}_ps [spread [dict values [dict get $kind_tile $kind]]] ([dict size [dict get $kind_tile $kind]] registers)"
+}
 close $file
 
 finish $report [format "clock insertion %s: tile pin %.1f ps, in tile %.1f ps, total %.1f ps, skew %.1f ps, strip to port register %.1f ps" \
