@@ -168,8 +168,10 @@ Run 023's 5 slew pins were long wire-buffer nets that the repair at
 global route had read under the limit with its 45% margin, and the
 patch's reroute of them onto M6 and M7 left markers (run record 025).
 To compare the estimate with the extracted wires once run 024 is
-routed, a study session (outside the flow) routed run 024's repaired
-global-route database again and wrote the estimated slew at SS of each
+routed, scripts/long_net_slew.tcl (a list, not a check; it stops with
+FLW-0093 when no net is long enough, seen on the tile's route with a
+span of 100,000 um) routed run 024's repaired global-route database
+again and wrote the estimated slew at SS of each
 signal net whose pins span 80 um or more (2,753 nets). 101 read over
 320 ps: 97 ingress crossings (tile_ing_data, up to 514.0 ps at
 u_tile7/ing_data[353]), 2 tile_rst_n branches (up to 589.5 ps) and 2
@@ -178,8 +180,8 @@ crossings are held from repair (the flow keeps them as placed), and in
 run 023 sign-off read none of them over the limit, while wire-buffer
 nets of this kind came out over it: the estimate errs high on the M7
 crossings and low on the long M3 nets in the channels. The same list
-on the routed and extracted database gives each class its own factor;
-that comparison waits for the route.
+on the routed and extracted database (STAGE=5_route) gives each class
+its own factor; that comparison waits for the route.
 
 Detailed route
 --------------
