@@ -183,6 +183,12 @@ crossings and low on the long M3 nets in the channels. The same list
 on the routed and extracted database (STAGE=5_route) gives each class
 its own factor; that comparison waits for the route.
 
+The reset synchronizer's clock pin, 68.2 ps at TT at run 023's
+sign-off, reads 43.1 ps at TT on run 024's global-route database with
+the flow's placement estimate (u_reset_sync.first_stage, at the end of
+clk_west_0_0_0_0_0_0_tree, a BUFx8 with 14 loads), so the tree stage
+does not see that miss either; the patch's leaf copy stays its cure.
+
 Detailed route
 --------------
 
