@@ -196,4 +196,19 @@ The detailed route started at 13:27 at 12 threads. Its first rounds
 came down faster than run 023's (15,479, 2,654, 1,963, 224 ...; here 14,751, 2,499, 1,974, 149, 59, 39, 38, 38
 markers in rounds 0 to 7, about an hour, peak 18.0 GB),
 after which the stubborn-tile rounds ran on about two threads' worth of
-work.
+work: round 8 started at 14:29 and still stood at 90% with 23 markers
+at 15:53, when the session had to land, so the detailed route was
+stopped with the session and run 024's top has no routed database.
+The next run starts again from its global route (the stage keys hold),
+or from the floorplan on a machine without this build folder.
+
+Open after run 024
+------------------
+
+* The top: detailed route, ECO, patch, finish and sign-off of run 024;
+  every miss of run 023 stands until then.
+* The strip-to-port offset (above): a change of both levels' clock
+  trees, not tried.
+* The long nets' estimate against extraction, by class, on the routed
+  database (scripts/long_net_slew.tcl at 5_route).
+

@@ -51,9 +51,10 @@ replaced. Run 024 rebuilt both levels from the repository (record
 runs/026_run_024_clean_rebuild.rst): the tile signed off again, and
 the top, with the floorplan's own strap-end cut, went through global
 route with no overflow (setup -2.8 ps and hold +5.1 ps by the
-estimate) and into detailed routing, which had 38 markers left after
-eight rounds when this README was last written; it has no sign-off
-yet. The cluster's figures below are run 023's.
+estimate) and into detailed routing, which was stopped with the
+session in its ninth round (23 markers at 90% of it), so run 024's top
+has no routed database and no sign-off. The cluster's figures below
+are run 023's.
 
 * Tile: SIGNOFF PASS (run 024). Setup +5.7 ps at SS, hold +1.6 ps at
   FF, clock slew 58.8 ps at TT (limit 60), no router or DRC marker,
