@@ -196,9 +196,10 @@ The detailed route started at 13:27 at 12 threads. Its first rounds
 came down faster than run 023's (15,479, 2,654, 1,963, 224 ...; here 14,751, 2,499, 1,974, 149, 59, 39, 38, 38
 markers in rounds 0 to 7, about an hour, peak 18.0 GB),
 after which the stubborn-tile rounds ran on about two threads' worth of
-work: round 8 started at 14:29 and still stood at 90% with 23 markers
-at 15:53, when the session had to land, so the detailed route was
-stopped with the session and run 024's top has no routed database.
+work: round 8 ran from 14:29 to about 16:00 and ended at 16 markers,
+and round 9 was under way (16 markers at 60% of it) at 16:05, when the
+session had to land; the detailed route stops with the session, so
+run 024's top has no routed database.
 The next run starts again from its global route (the stage keys hold),
 or from the floorplan on a machine without this build folder.
 

@@ -51,9 +51,9 @@ replaced. Run 024 rebuilt both levels from the repository (record
 runs/026_run_024_clean_rebuild.rst): the tile signed off again, and
 the top, with the floorplan's own strap-end cut, went through global
 route with no overflow (setup -2.8 ps and hold +5.1 ps by the
-estimate) and into detailed routing, which was stopped with the
-session in its ninth round (23 markers at 90% of it), so run 024's top
-has no routed database and no sign-off. The cluster's figures below
+estimate) and into detailed routing, which stops with the session in
+its tenth round (16 markers after nine, against 11 after 30 in run
+023), so run 024's top has no routed database and no sign-off. The cluster's figures below
 are run 023's.
 
 * Tile: SIGNOFF PASS (run 024). Setup +5.7 ps at SS, hold +1.6 ps at
