@@ -51,6 +51,7 @@
       "+test=config_packets",
       "+test=backpressure",
       "+test=reset",
+      "+test=reset_one_edge",
       "+test=keys",
       "+test=random +seed=1",
       "+test=random +seed=2"

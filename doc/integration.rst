@@ -381,8 +381,9 @@ and a registered tree carries it to the tiles and strips, where every
 flop is reset synchronously. The clock must therefore run while
 ``rst_n`` is low, and a low pulse must be longer than one period so that
 the synchronizer is sure to sample it. The state after power-up is
-undefined until the first such reset. The testbench's reset run
-includes a reset that is sampled low for one cycle only.
+undefined until the first such reset. The testbench has resets that
+are sampled low at one edge only, with the ports idle and with every
+port completing a window in every cycle.
 
 The edges from each change of ``rst_n`` are in the interface
 specification, section Reset. Counted from the first edge at which the

@@ -725,7 +725,9 @@ Reset
 ``rst_n`` is synchronized to ``clk`` by two flops and then passes one
 register stage to each tile and to each of the strips (ingress,
 descriptors, configuration); each tile registers it once more at its
-port. The table counts edges from edge 0, the first edge at which
+port. The descriptor strip is held in reset one edge longer, through the
+edge at which the tiles' reset acts, so that it never passes a
+descriptor that a tile loaded before its reset. The table counts edges from edge 0, the first edge at which
 ``rst_n`` is sampled at its new level. Because ``rst_n`` is asynchronous,
 edge 0 may fall one cycle later than the edge nearest the change.
 

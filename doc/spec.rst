@@ -58,7 +58,12 @@ two 64-byte beats, or 1.18 G beats per second, and 1.2 GHz carries that.
 synchronizes it with two flops, then passes it through one register stage
 to each tile and to each strip. Each tile registers it once more at its
 port and uses it synchronously, because ASAP7's scan flops have no
-asynchronous reset. The edge-by-edge outcome is in the interface
+asynchronous reset. The descriptor strip's reset is the AND of its
+branch register and a copy of that register one cycle later. The strip
+thus stays in reset through the edge at which the tiles' reset acts.
+With ``rst_n`` sampled low at one edge only, it would otherwise take a
+descriptor that a tile loaded just before its reset, and send it after
+the reset. The edge-by-edge outcome is in the interface
 specification, section Reset. Two figures from it matter to
 integration: the ingress takes beats again from the third edge after
 ``rst_n`` is seen high, and the windows completed in the nine cycles
@@ -215,10 +220,13 @@ middle, so no hop of either path is longer than about 270 um.
 The merge registers have no reset. They load every cycle, and the valid
 bits of the tiles' reply registers are reset, so a value left from
 before a reset, or by a scan shift, is gone three cycles after those
-bits have cleared. The first read after a reset is issued at edge 7
-after ``rst_n`` is seen high at the earliest (the first word is taken at
-edge 4, and a packet's first command is its third word), and it is
-stored at edge 16, long after that.
+bits have cleared. With ``rst_n`` sampled low at one edge only, the
+request and reply stages leave reset one edge before the tiles and may
+take one reply that a tile loaded before its reset. It leaves the
+unit's merge register at edge 7 after ``rst_n`` is seen high. The first
+read after a reset is issued at edge 7 at the earliest (the first word
+is taken at edge 4, and a packet's first command is its third word),
+and it is stored at edge 16, long after that.
 
 A read waits until the words stored in the 12-word reply buffer plus the
 reads in flight are fewer than 12, so no reply word is dropped however
@@ -400,6 +408,15 @@ the reply buffer. Unlike the first three, this change shows at the
 ports: a reply word leaves two cycles later, and up to 12 reads may be
 outstanding instead of 8 (interface specification, section
 Configuration timing).
+
+A fifth change came from a failing testbench case after run 024. With
+``rst_n`` sampled low at one edge only, the descriptor strip left reset
+one edge before the tiles, and every port sent one descriptor of a
+window from before the reset, after the third edge at which ``rst_n``
+was seen high. The strip is now
+held in reset one edge longer (see Clocks, modes and reset). The ports
+change only for such a reset. With ``rst_n`` sampled low at two or more
+edges, every output is the same in every cycle.
 
 .. list-table::
    :header-rows: 1

@@ -101,6 +101,8 @@ module ppr_cluster (
   logic                ingress_rst_n;
   logic                descriptor_rst_n;
   logic                config_rst_n;
+  logic                descriptor_rst_late_n;
+  logic                descriptor_strip_rst_n;
 
   logic [7:0]          tile_ing_valid;
   logic [7:0]          tile_ing_sop;
@@ -165,6 +167,15 @@ module ppr_cluster (
   always_ff @(posedge clk) descriptor_rst_n <= sync_rst_n;
   (* keep *)
   always_ff @(posedge clk) config_rst_n <= sync_rst_n;
+
+  // The tiles register their reset once more, so it acts there one edge
+  // after the strips'. The descriptor strip stays in reset through that
+  // edge, or a reset sampled low at one edge only would let it pass a
+  // descriptor that a tile loaded just before its reset acted.
+  (* keep *)
+  always_ff @(posedge clk) descriptor_rst_late_n <= descriptor_rst_n;
+
+  assign descriptor_strip_rst_n = descriptor_rst_n & descriptor_rst_late_n;
 
   // Ingress strip
   ppr_ingress_stage u_ingress0 (
@@ -290,7 +301,7 @@ module ppr_cluster (
   // Descriptor strip
   ppr_desc_stage u_desc0 (
     .clk       (clk),
-    .rst_n     (descriptor_rst_n),
+    .rst_n     (descriptor_strip_rst_n),
     .in_valid  (tile_desc_valid[0]),
     .in_data   (tile_desc_data[0][47:0]),
     .out_valid (desc0_valid),
@@ -299,7 +310,7 @@ module ppr_cluster (
 
   ppr_desc_stage u_desc1 (
     .clk       (clk),
-    .rst_n     (descriptor_rst_n),
+    .rst_n     (descriptor_strip_rst_n),
     .in_valid  (tile_desc_valid[1]),
     .in_data   (tile_desc_data[1][47:0]),
     .out_valid (desc1_valid),
@@ -308,7 +319,7 @@ module ppr_cluster (
 
   ppr_desc_stage u_desc2 (
     .clk       (clk),
-    .rst_n     (descriptor_rst_n),
+    .rst_n     (descriptor_strip_rst_n),
     .in_valid  (tile_desc_valid[2]),
     .in_data   (tile_desc_data[2][47:0]),
     .out_valid (desc2_valid),
@@ -317,7 +328,7 @@ module ppr_cluster (
 
   ppr_desc_stage u_desc3 (
     .clk       (clk),
-    .rst_n     (descriptor_rst_n),
+    .rst_n     (descriptor_strip_rst_n),
     .in_valid  (tile_desc_valid[3]),
     .in_data   (tile_desc_data[3][47:0]),
     .out_valid (desc3_valid),
@@ -326,7 +337,7 @@ module ppr_cluster (
 
   ppr_desc_stage u_desc4 (
     .clk       (clk),
-    .rst_n     (descriptor_rst_n),
+    .rst_n     (descriptor_strip_rst_n),
     .in_valid  (tile_desc_valid[4]),
     .in_data   (tile_desc_data[4][47:0]),
     .out_valid (desc4_valid),
@@ -335,7 +346,7 @@ module ppr_cluster (
 
   ppr_desc_stage u_desc5 (
     .clk       (clk),
-    .rst_n     (descriptor_rst_n),
+    .rst_n     (descriptor_strip_rst_n),
     .in_valid  (tile_desc_valid[5]),
     .in_data   (tile_desc_data[5][47:0]),
     .out_valid (desc5_valid),
@@ -344,7 +355,7 @@ module ppr_cluster (
 
   ppr_desc_stage u_desc6 (
     .clk       (clk),
-    .rst_n     (descriptor_rst_n),
+    .rst_n     (descriptor_strip_rst_n),
     .in_valid  (tile_desc_valid[6]),
     .in_data   (tile_desc_data[6][47:0]),
     .out_valid (desc6_valid),
@@ -353,7 +364,7 @@ module ppr_cluster (
 
   ppr_desc_stage u_desc7 (
     .clk       (clk),
-    .rst_n     (descriptor_rst_n),
+    .rst_n     (descriptor_strip_rst_n),
     .in_valid  (tile_desc_valid[7]),
     .in_data   (tile_desc_data[7][47:0]),
     .out_valid (desc7_valid),

@@ -996,11 +996,17 @@ module ppr_cluster_tb;
     descriptor_t expected;
     bit due;
     bit latency_ok;
+    bit quiet;
     int head_edge;
     for (int port = 0; port < PORTS; port++) begin
       due = expected_windows[port].size() > 0 && int'(expected_windows[port][0].completed_edge) + LATENCY == cycle;
       head_edge = expected_windows[port].size() > 0 ? int'(expected_windows[port][0].completed_edge) : -1;
       latency_ok = !desc_valid[port] || due;
+      // none from edge 3 after the fall until a window taken after the rise is due
+      quiet = cycle >= fall_edge + 3 && cycle < rise_edge + 3 + LATENCY;
+      if (desc_valid[port] && quiet)
+        fail($sformatf("port %0d descriptor %h at edge %0d after rst_n fell, none due before edge %0d after the rise",
+                       port, desc_data[port], cycle - fall_edge, 3 + LATENCY));
       assert (latency_ok)
       else fail($sformatf("port %0d descriptor with no window completed %0d cycles before (oldest open window at edge %0d)",
                           port, LATENCY, head_edge));
@@ -2507,6 +2513,72 @@ module ppr_cluster_tb;
     wait_config_done();
   endtask
 
+  // untagged IPv4 and TCP, one beat each, until every port has `depth` beats waiting
+  function automatic void fill_ipv4_tcp(int depth);
+    for (int port = 0; port < PORTS; port++) begin
+      while (stim.port_queue[port].size() < depth) begin
+        stim.fill_random(64, 0);
+        stim.set16(12, 16'h0800);
+        stim.set_ipv4(14, 5, 8'd6, 0);
+        stim.set16(20, 16'h0000);
+        stim.queue_packet(port, stim.random_range(34, 64), 0);
+      end
+    end
+  endfunction
+
+  task automatic program_ipv4_tcp();
+    stim.cfg_begin();
+    stim.cfg_write(TARGET_ALL, ADDRESS_ETYPE + 0, etype_word(16'h0800, KIND_IPV4, 0, 0));
+    stim.cfg_write(TARGET_ALL, ADDRESS_PROTO + 0, proto_word(8'd6, PROTO_TCP));
+    stim.cfg_send();
+  endtask
+
+  // Resets sampled low at one edge only, while every port completes a window in every cycle. Each one falls
+  // at another point of a read stream, with writes among the reads, so that requests and replies are in flight
+  // at different register stages.
+  task automatic run_reset_one_edge();
+    int phases [6] = '{0, 4, 9, 13, 18, 27};
+    int rise;
+    program_ipv4_tcp();
+    wait_config_done();
+    fill_ipv4_tcp(200);
+    wait_cycles(20);
+
+    foreach (phases[k]) begin
+      // reads that give nonzero words before the reset
+      stim.cfg_begin();
+      for (int command = 0; command < 3 * REPLY_ENTRIES; command++) begin
+        if (command % 5 == 4) stim.cfg_write((command + k) % PORTS, ADDRESS_DEFAULT, command % 7 + 1);
+        else stim.cfg_read((command + k) % PORTS, command % 2 == 1 ? ADDRESS_PROTO : ADDRESS_ETYPE);
+      end
+      stim.cfg_send();
+      wait_cycles(phases[k]);
+      reset_assert();
+      reset_release();
+      rise = rise_edge;
+
+      // registers read zero, then the tiles are programmed again
+      wait_cycles(2);
+      stim.cfg_begin();
+      for (int tile = 0; tile < PORTS; tile++) begin
+        stim.cfg_read(tile, ADDRESS_ETYPE);
+        stim.cfg_read(tile, ADDRESS_DEFAULT);
+      end
+      stim.cfg_send();
+      program_ipv4_tcp();
+      wait_cycles(4);
+      if (first_take_edge_after_reset != rise + 4)
+        fail($sformatf("first word after a one-edge reset taken at edge %0d after rst_n rose, expected 4",
+                       first_take_edge_after_reset - rise));
+      wait_config_done();
+      fill_ipv4_tcp(200);
+      wait_cycles(20);
+    end
+    wait_traffic_done();
+    stim.read_tile_counters();
+    wait_config_done();
+  endtask
+
   // Rules are made from the model's keys of the packets that follow, so every key bit of every tile is seen.
   // Key positions follow the headers, and the tag length steps through 0 to 15, so that the positions and
   // header starts sweep the window.
@@ -2827,6 +2899,7 @@ module ppr_cluster_tb;
       "config_packets": run_config_packets();
       "backpressure": run_backpressure();
       "reset": run_reset();
+      "reset_one_edge": run_reset_one_edge();
       "keys": run_keys();
       "random": run_random();
       default: fail($sformatf("unknown test %s", test_name));

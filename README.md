@@ -28,10 +28,12 @@ clean checkout of commit dd252a0 on a new machine (as it had for run
 014), and `signoff run --release` gave SIGNOFF PASS with 28 checks on
 run 014's database (run 022's session).
 The cluster (`ppr_cluster`) is **not signed off**, and release 1.0 has
-not been made. The RTL is frozen at commit 02eba5b, with four changes
-in the top since the first freeze that sign-off and global routing
-called for, the last the pipelined reply merge of run 012 (see
-doc/spec.rst, RTL freeze). Every check that fails stands in
+not been made. The RTL is frozen at commit 02eba5b, with five changes
+in the top since the first freeze that sign-off, global routing and a
+failing testbench case called for, the last the descriptor strip's
+reset, held one edge longer so that a reset sampled low at one edge
+lets no descriptor from before it out (see doc/spec.rst, RTL freeze).
+No top has been laid out with that change yet. Every check that fails stands in
 `signoff/pending` with its figure and cause.
 
 The cluster's latest sign-off is run 023's (record
