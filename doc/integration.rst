@@ -410,7 +410,10 @@ The CPU port restarts at a packet boundary after a reset. The cluster
 expects the first word of a configuration packet, and words of a packet
 that was cut by the reset are not resent. Every register of the tiles is
 zero after a reset, so the CPU programs the cluster again before it
-relies on a class.
+relies on a class. The CPU port's link is reset from the same ``rst_n``
+as the cluster. On that reset it withdraws a word that ``cfg_in`` has
+not taken, and it drops a reply packet whose last word it has not
+received, because the cluster does not end it.
 
 Sign-off bounds the wire from ``rst_n`` to the synchronizer's first
 stage to one period, and run 015 met the bound by 701.6 ps at SS. The

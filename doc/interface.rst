@@ -499,8 +499,10 @@ label, 3 L3, 4 L4; 5 to 7 give a zero byte.
 
 The four counters are 32 bits and wrap. A write to a counter sets it to
 zero, whatever the data; an event in the same cycle is then counted
-from zero, so the counter reads 1 afterwards. ``DESCRIPTORS`` counts at
-the tile's descriptor output.
+from zero, so the counter reads 1 afterwards. ``DESCRIPTORS`` and
+``STOPS`` count at the edge that loads the tile's descriptor register
+(n+9 in the write table of section Configuration timing). ``ABORTS`` and
+``STRAYS`` count at the edge after the tile takes the beat.
 
 Configuration packets
 ---------------------
@@ -601,6 +603,11 @@ The unit's own registers (target 8):
 
 They are 32 bits, wrap, and are cleared by a write as the tile counters
 are. A read returns the value at the cycle in which the read is issued.
+A command is counted, and a write to a unit register acts, at the edge
+that carries it out. A read returns the value from before that edge, so
+a read of ``COMMANDS`` does not count itself, and a write to
+``COMMANDS`` leaves it at 1, as does a write to ``ERRORS`` by the last
+word of a packet that is cut short.
 
 Configuration timing
 --------------------
@@ -653,10 +660,13 @@ issued, and a reply word after edge s+1, where s is the edge at which it
 was stored (i+9 for its own read). The newest reply word of a packet is
 held back until the packet's next read is issued or its last command or
 last word has been carried out, since only then is it known whether
-that word carries ``cfg_out_last``. A reply word counts as stored until
-it has been transferred on ``cfg_out``, so a word sent at edge e makes
-room for a read issued at edge e+1. "The reply header has been sent"
-means that both of its words have been transferred.
+that word carries ``cfg_out_last``. It is then offered after edge t+1,
+where t is the edge of that event, and not before edge s+1. A reply
+word counts as stored until it has been transferred on ``cfg_out``, so a
+word sent at edge e makes room for a read issued at edge e+1. "The
+reply header has been sent" means that both of its words have been
+transferred, so after the second header word is sent at edge e, the
+next packet's first word is carried out at edge e+1 at the earliest.
 
 With ``cfg_out_ready`` held high, the reply to a read issued at edge i
 is transferred at edge i+11 at the earliest, and the room that it frees
@@ -754,14 +764,19 @@ edge 0 may fall one cycle later than the edge nearest the change.
      - ``cfg_in_ready`` stays low until edge 3, rises after it, and the
        first word is taken at edge 4
    * - ``cfg_out``
-     - ``cfg_out_valid`` is low after edge 2
+     - ``cfg_out_valid`` is low after edge 2, and ``cfg_out_last`` is 0
+       after edge 3
      - no reply is pending
    * - tile registers
      - zero from edge 4 on
      - writable by a command taken at edge 4 or later
 
+When ``rst_n`` is sampled low at fewer than three edges, the left column
+applies up to its edge 2 and the right column after it.
+
 Words taken before the reset and not yet carried out are lost, as are
-reply words not yet sent and packets in flight. After reset every
+reply words not yet sent and packets in flight. A reply packet cut by a
+reset has no word with ``cfg_out_last``. After reset every
 register and counter is zero, every port is in the "no packet open"
 state, and the configuration unit expects the first word of a packet.
 
