@@ -51,7 +51,6 @@
       "+test=config_packets",
       "+test=backpressure",
       "+test=reset",
-      "+test=reset_one_edge",
       "+test=keys",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -2898,7 +2898,10 @@ module ppr_cluster_tb;
       "config_traffic": run_config_traffic();
       "config_packets": run_config_packets();
       "backpressure": run_backpressure();
-      "reset": run_reset();
+      "reset": begin
+        run_reset();
+        run_reset_one_edge();
+      end
       "reset_one_edge": run_reset_one_edge();
       "keys": run_keys();
       "random": run_random();
