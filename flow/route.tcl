@@ -16,7 +16,10 @@ check_placement -verbose
 # detailed route
 puts "Tracks added through off-track block pins: [add_pin_tracks]"
 set_thread_count $route_threads
-detailed_route -output_drc $build/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+# A marker report after every round, so that a route stopped early still
+# shows where its markers were.
+detailed_route -output_drc $build/5_route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $route_iterations -verbose 1
 set_thread_count 4
 check_stage
 write_checkpoint 5_route
