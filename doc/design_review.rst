@@ -177,8 +177,11 @@ Second round
        from the assertion of ``rst_n`` until the cluster and the traffic
        manager both take beats again, and give the cluster's figure (beats
        are taken from the third edge after ``rst_n`` is seen high).
-     - ``test=reset`` checks the cluster's figure; the rule on the MAC
-       is an integration requirement that no bench here can check
+     - ``test=reset`` checks the cluster's figure, and that no
+       descriptor leaves from edge 3 after the fall until a window taken
+       after the rise is due, also for resets sampled low at one edge
+       under full traffic; the rule on the MAC is an integration
+       requirement that no bench here can check
    * - S2
      - A later IPv4 fragment (non-zero fragment offset) carries payload
        where the L4 header would be, and was parsed as TCP or UDP.

@@ -132,3 +132,11 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 024,6b03d4e,ppr_cluster,clock tree,24,-8.9,-16.2,4.2,,,30453,131037,0.804,run 023: -18.5 ps
 024,6b03d4e,ppr_cluster,global route,24,-11.0,-36.8,-12.1,0,,30463,131038,0.804,first pass 749 mm and no overflow
 024,6b03d4e,ppr_cluster,global route repaired,24,-2.8,-2.8,5.1,0,,31017,131114,0.805,run 023: +2.5 ps; clock insertion by estimate: strip to port 45.2 ps at SS and 53.9 ps at FF (run record 026)
+025,5c5e242,ppr_tile,placement,24,-13.2,-127.0,11.4,,,48079,7845,0.517,rebuilt from a clean checkout on a new machine; as run 024
+025,5c5e242,ppr_tile,global route repaired,24,5.8,0.0,1.3,0,,50588,8284,0.546,as run 024
+025,5c5e242,ppr_tile,detailed route,24,,,,0,0,,,,six rounds (29995 7799 7008 387 24 0) in 49 minutes
+025,5c5e242,ppr_tile,sign-off,24,5.7,0.0,1.6,,0,50611,8232,0.546,SIGNOFF PASS: 27 checks (-j 6, 17 minutes); every figure as run 024
+025,5c5e242,ppr_cluster,placement,24,-62.1,-62.5,37.8,,,24693,130318,0.800,descriptor strip held in reset one edge longer; worst config_rst_n to u_cfg_stage_tile7.request_valid_out (558 um)
+025,5c5e242,ppr_cluster,clock tree,24,-127.0,-144.9,-20.9,,,30355,131027,0.804,same path; config_rst_n on the ports branch 76 ps after the capture flop
+025,5c5e242,ppr_cluster,global route,24,-9.3,-47.8,-18.3,0,,30366,131028,0.804,after the branches' rebalance; first pass 759 mm and no overflow
+025,5c5e242,ppr_cluster,global route repaired,24,8.2,0.0,5.0,0,,30934,131105,0.805,run 024: -2.8 ps

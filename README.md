@@ -23,9 +23,9 @@ units, router markers and congestion maps).
 ## Status
 
 The tile (`ppr_tile`) is **signed off**: `signoff run` gave SIGNOFF
-PASS with 27 checks on run 024's database, which `make` built from a
-clean checkout of commit dd252a0 on a new machine (as it had for run
-014), and `signoff run --release` gave SIGNOFF PASS with 28 checks on
+PASS with 27 checks on run 025's database, which `make` built from a
+clean checkout of commit 5c5e242 on a new machine with every figure as
+in runs 024 and 014, and `signoff run --release` gave SIGNOFF PASS with 28 checks on
 run 014's database (run 022's session).
 The cluster (`ppr_cluster`) is **not signed off**, and release 1.0 has
 not been made. The RTL is frozen at commit 02eba5b, with five changes
@@ -33,7 +33,7 @@ in the top since the first freeze that sign-off, global routing and a
 failing testbench case called for, the last the descriptor strip's
 reset, held one edge longer so that a reset sampled low at one edge
 lets no descriptor from before it out (see doc/spec.rst, RTL freeze).
-No top has been laid out with that change yet. Every check that fails stands in
+No top with that change has been routed yet (run 025, below). Every check that fails stands in
 `signoff/pending` with its figure and cause.
 
 The cluster's latest sign-off is run 023's (record
@@ -55,10 +55,18 @@ the top, with the floorplan's own strap-end cut, went through global
 route with no overflow (setup -2.8 ps and hold +5.1 ps by the
 estimate) and into detailed routing, which stops with the session in
 its tenth round (16 markers after nine, against 11 after 30 in run
-023), so run 024's top has no routed database and no sign-off. The cluster's figures below
-are run 023's.
+023), so run 024's top has no routed database and no sign-off. Run 025
+(record runs/027_run_025_one_edge_reset.rst) laid out the top with the
+descriptor strip's new reset from the flow of commit 5c5e242: global
+route with no overflow, setup +8.2 ps and hold +5.0 ps after repair.
+Its detailed route held at 32 markers from its sixth round, 13 of them
+M7 shorts between ingress crossings at the lower tiles' east edges,
+where the global route put 12 or 13 M7 wires in gcell columns of 8.9
+tracks, and it stops with the session, so run 025's top has no routed
+database either. The cluster's figures below are run 023's, on the RTL
+before the descriptor strip's change.
 
-* Tile: SIGNOFF PASS (run 024). Setup +5.7 ps at SS, hold +1.6 ps at
+* Tile: SIGNOFF PASS (run 025, as run 024). Setup +5.7 ps at SS, hold +1.6 ps at
   FF, clock slew 58.8 ps at TT (limit 60), no router or DRC marker,
   23.76 mW, static drop 0.537% (VDD) and 0.503% (VSS).
 * Cluster: SIGNOFF FAIL with 24 checks passed. Setup is met at every
@@ -80,7 +88,9 @@ are run 023's.
     spacing of scan-enable nets with VSS, and the 2 M6 markers above;
   * 5 pins over the slew limit at SS (run 022: 8), on long nets from
     the middle channel to the south strip.
-* Function and logic: the testbench passes its 12 runs; the tile's
+* Function and logic: the testbench passes its 12 runs, one of which
+  (`+test=reset`) has six resets sampled low at one edge under full
+  traffic and fails on the RTL before the descriptor strip's change; the tile's
   sign-off bench, coverage and mutants pass, and the cluster's mutants
   are all caught. One tile mutant survives by design of the bench's
   length (a counter's bit 31, doc/spec.rst, Verification).
@@ -110,13 +120,14 @@ the run-014 figures from commit 309e4d8, the run-015 figures from
 commit fb59f2b, the run-018 figures from commit eba97c2, the run-022
 figures from commit a071bde through global route and commit a285f01
 from detailed routing on, the run-023 figures from commit a285f01
-(both on their ECO databases, without the patch), and the run-024
-figures (the tile) from commit dd252a0.
+(both on their ECO databases, without the patch), the run-024
+figures (the tile) from commit dd252a0, and the run-025 figures (the
+tile) from commit 5c5e242.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, tile | 833 ps | met: setup +5.7 ps at sign-off (run 014: +5.5 ps) | 024 sign-off |
-| hold, tile, at FF | 8 ps uncertainty | met: +1.6 ps | 024 sign-off |
+| core clock at SS, tile | 833 ps | met: setup +5.7 ps at sign-off (run 014: +5.5 ps) | 024, 025 sign-off |
+| hold, tile, at FF | 8 ps uncertainty | met: +1.6 ps | 024, 025 sign-off |
 | core clock, cluster | 833 ps | setup met: +5.7 ps at SS (run 022: -73.1 ps on the reset fan-out); hold -2.5 ps at FF on 4 endpoints (no patch) | 023 sign-off |
 | flat timing, both levels | 833 ps | func: setup +5.5 ps at SS, +152.0 ps at FF; hold +9.4 ps at SS, -8.8 ps at FF (shift: hold +21.1 ps at SS, -2.5 ps at FF; setup met); no patch | 023, make flat-timing |
 | throughput | 2.0 cycles per descriptor | 2.000 | bench, test=workload |
@@ -182,7 +193,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Only `SIGNOFF PASS` from
 
 Each stage runs again only when the content of a file that it reads
 changes (its key, in the Makefile). From a clean checkout on 15 cores,
-the tile took 1 h 56 min to its views (run 024: synthesis at
-11:02, views at 12:58), and the top took about 5 h in run 023, 3 h of
-it in detailed routing at 12 threads; `make signoff` from a clean
-checkout therefore runs about 8 hours with both sign-off runs.
+the tile took 1 h 56 min to its views in run 024 and 1 h 33 min in
+run 025 (synthesis at 23:24, views at 00:56, 49 minutes of it in
+detailed routing), and the top took about 5 h in run 023, 3 h of it in
+detailed routing at 12 threads; run 025's top reached detailed routing
+35 minutes after the tile's views. `make signoff` from a clean checkout
+therefore runs about 8 hours with both sign-off runs.
