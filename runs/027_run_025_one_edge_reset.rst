@@ -137,7 +137,23 @@ the tiles, but at those columns it also nearly doubles real tracks.
 We tried a region adjustment of 0.1 on M7 over the four channels beside
 the lower tiles' east edges. The router then reported 47.0 million
 units of M7 resource against 3.76 million without it, so that trial
-tells us nothing, and it was stopped.
+tells us nothing, and it was stopped. Two global routes of run 025's
+tree database with M7's whole-layer adjustment at -0.75 and -0.6 (in
+copies of the build folder, not routed further) left the worst column
+at 11 wires, with no overflow, 759 mm and 775 mm of wire and setup
+-9.6 and -9.3 ps before repair. A smaller doubling alone thus does not
+bring those columns down to their tracks. The wires are counted at
+y 80 um from the guide files: for -0.9 the guides that the detailed
+route read, for the trials those of their first pass.
+
+============================  =======  =======  ========
+M7 adjustment                 -0.9     -0.75    -0.6
+============================  =======  =======  ========
+M7 resource (router's units)  3.76 M   3.59 M   3.18 M
+worst column, wires           13       11       11
+columns over 8.9 wires        16       16       17
+overflow                      0        0        0
+============================  =======  =======  ========
 
 Not done
 --------
