@@ -72,6 +72,35 @@ proc set_global_routing_layers {} {
   if {$::global_route_spare_layer ne ""} {
     set_global_routing_layer_adjustment $::global_route_spare_layer 1.0
   }
+  if {[info exists ::tile_edge_m7_adjustment]} {
+    set_tile_edge_m7_adjustment
+  }
+}
+
+# M7 over the channel east of each lower tile, from just inside the
+# tile's edge to the next tile or the die's edge
+proc set_tile_edge_m7_adjustment {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set lower [lsort -integer -index 0 [lmap box $boxes {
+    if {[lindex $box 1] != $bottom} continue
+    set box
+  }]]
+  set die_east [[$block getDieArea] xMax]
+  for {set k 0} {$k < [llength $lower]} {incr k} {
+    lassign [lindex $lower $k] x1 y1 x2 y2
+    set east [expr {$k + 1 < [llength $lower] ? [lindex $lower $k+1 0] : $die_east}]
+    set region [list [expr {$x2 / double($dbu) - $::tile_edge_m7_reach}] [expr {$y1 / double($dbu)}] \
+      [expr {$east / double($dbu)}] [expr {$y2 / double($dbu)}]]
+    set_global_routing_region_adjustment $region -layer M7 -adjustment $::tile_edge_m7_adjustment
+  }
 }
 
 # Wire estimates before global routing. The kit's averages are scaled,

@@ -98,6 +98,17 @@ set layer_adjustment 0.25
 # gives most of it back there. It also doubles M7's count in the strips
 # and channels, where M3 and M5 carry most of the vertical wiring.
 set layer_adjustments {M4 0.05 M5 0.15 M6 0.05 M7 -0.9}
+# That doubling also counts twice the real tracks beside the lower tiles'
+# east edges, where the crossings to the upper tiles bunch. Run 025's
+# global route put 12 or 13 M7 wires through gcell columns of 8.9 tracks
+# there, and the detailed route left 13 shorts along whole crossings,
+# two nets on one track. With M7 at 0.5 over the channel east of each
+# lower tile, from 1 um inside its edge, the crossings over the channels
+# at the three inner edges fitted their tracks and those shorts did not
+# come back (run record 027); the east margin's column, which that trial
+# covered only in part, kept one.
+set tile_edge_m7_adjustment 0.5
+set tile_edge_m7_reach 1.0
 # The top's first pass is routed with whatever overflow is left after
 # 20 rounds, so that detailed routing and sign-off show every miss; the
 # ingress strips hold the hold buffers of run 007.

@@ -155,13 +155,53 @@ columns over 8.9 wires        16       16       17
 overflow                      0        0        0
 ============================  =======  =======  ========
 
+A region adjustment, tried again
+--------------------------------
+
+The region adjustment was tried once more at 0.5, over M7 from 0.6 um
+inside each lower tile's east edge to the next tile (to the die's edge
+after tile 6), in a copy of the build folder from run 025's tree
+database, with the detailed route at 8 threads. The router again
+reported about 47 million units of M7 resource, but the guides changed
+as intended: at y 80 um only one gcell column held more than 8.9 M7
+wires, the column at x 566.58 (10 wires) that the region covered only
+in part. The repair ended at setup +9.1 ps and hold +2.7 ps, with no
+overflow.
+
+=====  ========================  ===========================
+round  run 025 (M7 -0.9 alone)   trial (region 0.5 added)
+=====  ========================  ===========================
+0      15,223                    13,346
+1      2,962                     2,577
+2      2,046                     1,897
+3      158                       149
+4      56                        37
+5      33                        21
+=====  ========================  ===========================
+
+After round 5 the trial had one M7 short along a crossing, at x 567.0
+in that partly covered column, against 13 in run 025. The others were
+M3 markers between signal nets and the VDD and VSS rails or straps, in
+the south strip (y 2 to 5), at the west edge (x 3, y 150 to 171) and at
+x 29 beside u_tile0, and one M6 marker against an obstruction. The
+trial's route stops with the session too.
+
+The flow now applies this adjustment at every global route of the top
+(``tile_edge_m7_adjustment`` 0.5 and ``tile_edge_m7_reach`` 1.0 um in
+the top's settings, so that the column at x 566.58 is covered, and
+``set_tile_edge_m7_adjustment`` in flow/load.tcl). No run has used
+these settings yet.
+
 Not done
 --------
 
 * The top's detailed route stops with the session, so there is no ECO,
   patch, finish or sign-off of run 025, and run 023's misses stand for
   a top on the RTL before the mend.
-* The M7 over-subscription at the lower tiles' east edges has no fix
-  yet. It needs a capacity that matches the real tracks in those
-  columns, judged at global route by the guides per column.
+* The M7 adjustment beside the lower tiles' east edges is in the flow
+  but has only been tried at 0.6 um reach, up to round 5 of a detailed
+  route; the router's M7 resource report with a region adjustment (47
+  million units) is not understood.
+* The M3 markers against the rails in the south strip and at the west
+  edge, which run 023 also had in part, have no fix.
 * The reply path's stale reply stays (above).
