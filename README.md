@@ -63,8 +63,13 @@ Its detailed route held at 32 markers from its sixth round, 13 of them
 M7 shorts between ingress crossings at the lower tiles' east edges,
 where the global route put 12 or 13 M7 wires in gcell columns of 8.9
 tracks, and it stops with the session, so run 025's top has no routed
-database either. The cluster's figures below are run 023's, on the RTL
-before the descriptor strip's change.
+database either. Since commit 2d9f295 the top's global route counts M7
+at its real tracks over the channels beside the lower tiles' east
+edges; a trial of that in a copy of run 025 reached 21 markers in five
+rounds with one such short left, in a column that the trial covered
+only in part and the commit covers. No top has been routed with it
+yet. The cluster's figures below are run 023's, on the RTL before the
+descriptor strip's change.
 
 * Tile: SIGNOFF PASS (run 025, as run 024). Setup +5.7 ps at SS, hold +1.6 ps at
   FF, clock slew 58.8 ps at TT (limit 60), no router or DRC marker,
