@@ -184,7 +184,7 @@ in that partly covered column, against 13 in run 025. The others were
 M3 markers between signal nets and the VDD and VSS rails or straps, in
 the south strip (y 2 to 5), at the west edge (x 3, y 150 to 171) and at
 x 29 beside u_tile0, and one M6 marker against an obstruction. The
-trial's route stops with the session too.
+trial's route was stopped in its sixth round (21 markers at 70% of it).
 
 The flow now applies this adjustment at every global route of the top
 (``tile_edge_m7_adjustment`` 0.5 and ``tile_edge_m7_reach`` 1.0 um in
