@@ -192,6 +192,14 @@ the top's settings, so that the column at x 566.58 is covered, and
 ``set_tile_edge_m7_adjustment`` in flow/load.tcl). No run has used
 these settings yet.
 
+Run 026 took the top from these settings (commit 2d9f295) on run 025's
+tile views, started near the end of the session. Placement and the tree
+came out as in run 025 (-62.1 ps and -126.8 ps), the global route had
+no overflow and 757 mm of wire, and the repair left setup +9.1 ps and
+hold +2.7 ps. At y 80 um no gcell column held more than 7 M7 wires
+(run 025: 13). Its detailed route started at 04:18 and stops with the
+session.
+
 Not done
 --------
 

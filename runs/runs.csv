@@ -140,3 +140,7 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 025,5c5e242,ppr_cluster,clock tree,24,-127.0,-144.9,-20.9,,,30355,131027,0.804,same path; config_rst_n on the ports branch 76 ps after the capture flop
 025,5c5e242,ppr_cluster,global route,24,-9.3,-47.8,-18.3,0,,30366,131028,0.804,after the branches' rebalance; first pass 759 mm and no overflow
 025,5c5e242,ppr_cluster,global route repaired,24,8.2,0.0,5.0,0,,30934,131105,0.805,run 024: -2.8 ps
+026,2d9f295,ppr_cluster,placement,24,-62.1,-62.5,37.8,,,24693,130318,0.800,run 025's tile; as run 025
+026,2d9f295,ppr_cluster,clock tree,24,-126.8,-144.7,-20.9,,,,,,as run 025 within 0.2 ps
+026,2d9f295,ppr_cluster,global route,24,-9.6,-45.7,-18.2,0,,,,,M7 at 0.5 beside the lower tiles' east edges; worst M7 column 7 wires at y 80 um (run 025: 13)
+026,2d9f295,ppr_cluster,global route repaired,24,9.1,0.0,2.7,0,,,,0.805,757 mm; detailed route started and stops with the session

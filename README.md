@@ -67,8 +67,10 @@ database either. Since commit 2d9f295 the top's global route counts M7
 at its real tracks over the channels beside the lower tiles' east
 edges; a trial of that in a copy of run 025 reached 21 markers in five
 rounds with one such short left, in a column that the trial covered
-only in part and the commit covers. No top has been routed with it
-yet. The cluster's figures below are run 023's, on the RTL before the
+only in part and the commit covers. Run 026 took the top from that
+commit to global route (no overflow, setup +9.1 ps and hold +2.7 ps
+after repair, at most 7 M7 wires in any gcell column there against 13
+in run 025), and its detailed route stops with the session. The cluster's figures below are run 023's, on the RTL before the
 descriptor strip's change.
 
 * Tile: SIGNOFF PASS (run 025, as run 024). Setup +5.7 ps at SS, hold +1.6 ps at
