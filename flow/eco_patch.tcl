@@ -38,7 +38,7 @@ report_stage 6_1_before
 proc hold_misses {margin tile_margin} {
   set misses {}
   set reach [expr {max($margin, $tile_margin)}]
-  foreach path [find_timing_paths -path_delay min -slack_max $reach -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $reach -group_path_count 5000 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     set start [get_property $path startpoint]
     set limit $margin
@@ -50,13 +50,31 @@ proc hold_misses {margin tile_margin} {
       lappend misses [list [get_full_name [get_property $path endpoint]] $slack $limit]
     }
   }
-  if {[llength $misses] > $::hold_patch_limit} {
-    utl::error FLW 72 "[llength $misses] hold misses under $margin ps: a patch of this size belongs in the ECO stage"
-  }
   return $misses
+}
+# Delay cells, each routed in with its neighbours' nets, beyond the limit
+# belong in the ECO stage. Threshold swaps move no wire, so the limit
+# counts the misses left after them (run 026: 734 misses at FF, most of
+# them a few ps on ingress inputs, whose hold cells swap to RVT).
+proc check_hold_cell_count {misses} {
+  if {[llength $misses] > $::hold_patch_limit} {
+    utl::error FLW 72 "[llength $misses] hold misses need delay cells: a patch of this size belongs in the ECO stage"
+  }
 }
 proc hold_slack {pin_name} {
   get_property [find_timing_paths -path_delay min -to [get_pins $pin_name]] slack
+}
+# A branch that runs late against the tiles' port registers loses delay
+# buffers first (flow/clock_branches.tcl), before the hold misses are
+# counted: in run 026 the routed south strip ran 20 ps after the tiles'
+# port registers at SS and about 70 ps after the port budgets' reference
+# register at FF, which put 815 of its ingress registers under hold at
+# FF. Its nets are routed again with the patch.
+set shortened_nets {}
+if {$clock_branches && $patch_clock_shorten} {
+  source flow/clock_branches.tcl
+  set tile_offset [tile_insertion $tile_views/ppr_tile_[lindex $corners 0].lib]
+  set shortened_nets [shorten_clock_branches $tile_offset $clock_trim_tolerance]
 }
 # Hold misses are first mended by slower flavours of the cells on their
 # paths (flow/eco_fixes.tcl), which move no wire; this comes before the
@@ -70,6 +88,7 @@ if {$hold_patch_vt_swap} {
   set misses [swap_for_hold $misses $hold_patch_swap_setup_margin]
   set misses [lsearch -all -inline -not [lmap miss $misses {expr {[lindex $miss 1] < $hold_patch_cell_limit ? $miss : ""}}] {}]
 }
+check_hold_cell_count $misses
 
 # Supply and wire fixes at the routed markers, before the router's
 # incremental mode: supply strap ends cut back at the tiles' edges, via
@@ -94,14 +113,23 @@ proc location {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Late clock branches of the top lose delay buffers first, and late
-# leaves move up their tree (flow/clock_branches.tcl); the early ones were
-# slowed by the ECO stage.
+# The shortened branches' nets were changed before the router's
+# incremental mode, which records a net only when its pins change inside
+# it: their sinks are connected again here.
 set touched_nets {}
+foreach net $shortened_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend touched_nets $net
+}
+# Late leaves move up their tree (flow/clock_branches.tcl); the early
+# branches were slowed by the ECO stage.
 if {$clock_branches && $patch_clock_branches} {
   source flow/clock_branches.tcl
   set tile_offset [tile_insertion $tile_views/ppr_tile_[lindex $corners 0].lib]
-  lappend touched_nets {*}[shorten_clock_branches $tile_offset $clock_trim_tolerance]
   lappend touched_nets {*}[pull_late_leaves $tile_offset $clock_trim_tolerance $clock_pull_reach $clock_pull_limit]
 }
 
@@ -246,6 +274,36 @@ foreach miss $misses {
 }
 set_dont_use $hold_cells
 puts "Hold patches: $buffers"
+
+# Setup misses left on the routed wires are repaired by the resizer in
+# the router's incremental mode, without the RVT flavour that the hold
+# swaps use. Its new and resized cells are legalized with the patch's
+# other new cells, and their nets routed again (run 026: three
+# configuration input paths at SS, -15.2 ps at worst, which had +9.1 ps
+# at global route).
+if {$patch_setup_repair} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set_dont_use {*_ASAP7_75t_R}
+  repair_timing -setup -setup_margin $patch_setup_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -skip_last_gasp
+  unset_dont_use {*_ASAP7_75t_R}
+  set_dont_use $dont_use
+  set repaired 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    lappend new_cells $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched_nets $net }
+    }
+    incr repaired
+  }
+  puts "Setup patch: $repaired cells new or resized"
+}
 
 if {![llength $new_cells]} {
   utl::warn FLW 71 "nothing to patch"

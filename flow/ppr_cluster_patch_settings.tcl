@@ -70,12 +70,22 @@ set patch_slew_nets 1
 set patch_strap_trim_layer M7
 set patch_strap_trim_reach 0.5
 set patch_marker_stacks 1
-# The patch leaves the top's clock branches as the ECO stage trimmed them
+# A branch later than the tiles' port registers by more than the trim's
+# tolerance at SS loses delay buffers at the root's end of its chain
+# before the hold misses are counted (flow/eco_patch.tcl): run 026's
+# routed south strip ran 20 ps late at SS and put 815 ingress registers
+# under hold at FF.
+set patch_clock_shorten 1
+# The patch leaves the top's clock leaves where the tree put them
 # (flow/clock_branches.tcl): run 023 met sign-off's skew and port skew
-# without the patch's further shortening and pulling, which reroutes
-# clock leaves of up to 15 pins and would come after the hold swaps had
-# been chosen.
+# without pulling late leaves up their tree, which reroutes clock leaves
+# of up to 15 pins and would come after the hold swaps had been chosen.
 set patch_clock_branches 0
+# Setup misses on the routed wires are repaired by the resizer, with a
+# margin (ps) at the patch's timer, which read run 023's setup within a
+# few ps of sign-off.
+set patch_setup_repair 1
+set patch_setup_margin 5
 # Wire edits of a route, by net: pairs of a DEF wire statement and its
 # replacement (flow/eco_fixes.tcl). A route that does not have the old
 # statements stops the patch (FLW-0084), so the list belongs to one route.
