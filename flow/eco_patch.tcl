@@ -75,6 +75,14 @@ if {$clock_branches && $patch_clock_shorten} {
   source flow/clock_branches.tcl
   set tile_offset [tile_insertion $tile_views/ppr_tile_[lindex $corners 0].lib]
   set shortened_nets [shorten_clock_branches $tile_offset $clock_trim_tolerance]
+  # The port budgets count from the register nearest the mean clock
+  # arrival, which moves with the branches: the constraints are read
+  # again, as sign-off reads them on the final layout (run 026's patch,
+  # which kept the first reading, repaired setup to +6.0 ps at
+  # u_cfg.waiting[1], where sign-off found -0.1 ps).
+  if {[llength $shortened_nets] && $constraints_after_parasitics} {
+    read_constraints
+  }
 }
 # Hold misses are first mended by slower flavours of the cells on their
 # paths (flow/eco_fixes.tcl), which move no wire; this comes before the
