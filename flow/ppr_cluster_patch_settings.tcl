@@ -16,9 +16,8 @@ set clock_pull_reach 20
 set clock_pull_limit 6
 # The ECO stage swaps thresholds only and keeps the routing.
 set eco_reroute 0
-# Patch after the ECO: clock pin slew at TT, and hold misses at FF only,
-# since a margin there put delay cells on ingress inputs whose setup at SS
-# the patch session (TT and FF) does not see.
+# Patch after the ECO: clock pin slew at TT, hold at FF with the margin
+# below, and setup at SS, all in one session of the three corners.
 # The ECO and patch sessions read the constraints after the routed
 # parasitics, so that the port budgets' reference register is sign-off's
 # (flow/eco_patch.tcl).
@@ -28,7 +27,12 @@ set clock_patch_buffer BUFx8_ASAP7_75t_SL
 # the clock pins' slew at TT alone, sign-off's corner for it, since the
 # patch loads SS as well
 set clock_patch_corner TT
-set hold_patch_margin 0
+# Hold margin (ps) of the swaps and delay cells at the patch's timer: the
+# patch times the shortened clock nets before they are routed again, and
+# run 026's second patch, repaired to 0 ps, read -0.9 ps once routed where
+# sign-off read -1.4 ps (ing4_data[26] to tile_ing_data[2074], 46
+# endpoints at FF). The swaps keep their setup guard at SS.
+set hold_patch_margin 3
 # Paths from the tiles' registers read up to 7 ps worse in flat timing
 # than on the tile's view (run 018).
 set hold_patch_tile_margin 8
