@@ -127,7 +127,7 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 024,dd252a0,ppr_tile,global route repaired,24,5.8,0.0,1.3,0,,50588,8284,0.546,
 024,dd252a0,ppr_tile,detailed route,24,,,,0,0,,,,six rounds (29995 7799 7008 387 24 0) in 61 minutes
 024,dd252a0,ppr_tile,patch,24,,,0.2,,0,,,,four clock pins to sibling leaves; 23 HB1 cells on ingress hold misses; four rounds (1678 120 86 0)
-024,dd252a0,ppr_tile,sign-off,24,5.7,0.0,1.6,,0,50611,8232,0.546,SIGNOFF PASS: 27 checks (-j 6, 17 minutes); clock slew 58.8 ps; power 23.76 mW; IR VDD 0.537% VSS 0.503%
+024,dd252a0,ppr_tile,sign-off,24,5.7,0.0,1.6,,0,50611,8232,0.546,"SIGNOFF PASS: 27 checks (-j 6, 17 minutes); clock slew 58.8 ps; power 23.76 mW; IR VDD 0.537% VSS 0.503%"
 024,6b03d4e,ppr_cluster,placement,24,0.6,0.0,37.7,,,24686,130318,0.800,floorplan cut 232 strap ends on M7 back to their last via; run 023: -1.8 ps
 024,6b03d4e,ppr_cluster,clock tree,24,-8.9,-16.2,4.2,,,30453,131037,0.804,run 023: -18.5 ps
 024,6b03d4e,ppr_cluster,global route,24,-11.0,-36.8,-12.1,0,,30463,131038,0.804,first pass 749 mm and no overflow
@@ -135,7 +135,7 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 025,5c5e242,ppr_tile,placement,24,-13.2,-127.0,11.4,,,48079,7845,0.517,rebuilt from a clean checkout on a new machine; as run 024
 025,5c5e242,ppr_tile,global route repaired,24,5.8,0.0,1.3,0,,50588,8284,0.546,as run 024
 025,5c5e242,ppr_tile,detailed route,24,,,,0,0,,,,six rounds (29995 7799 7008 387 24 0) in 49 minutes
-025,5c5e242,ppr_tile,sign-off,24,5.7,0.0,1.6,,0,50611,8232,0.546,SIGNOFF PASS: 27 checks (-j 6, 17 minutes); every figure as run 024
+025,5c5e242,ppr_tile,sign-off,24,5.7,0.0,1.6,,0,50611,8232,0.546,"SIGNOFF PASS: 27 checks (-j 6, 17 minutes); every figure as run 024"
 025,5c5e242,ppr_cluster,placement,24,-62.1,-62.5,37.8,,,24693,130318,0.800,descriptor strip held in reset one edge longer; worst config_rst_n to u_cfg_stage_tile7.request_valid_out (558 um)
 025,5c5e242,ppr_cluster,clock tree,24,-127.0,-144.9,-20.9,,,30355,131027,0.804,same path; config_rst_n on the ports branch 76 ps after the capture flop
 025,5c5e242,ppr_cluster,global route,24,-9.3,-47.8,-18.3,0,,30366,131028,0.804,after the branches' rebalance; first pass 759 mm and no overflow
@@ -144,3 +144,12 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 026,2d9f295,ppr_cluster,clock tree,24,-126.8,-144.7,-20.9,,,,,,as run 025 within 0.2 ps
 026,2d9f295,ppr_cluster,global route,24,-9.6,-45.7,-18.2,0,,,,,M7 at 0.5 beside the lower tiles' east edges; worst M7 column 7 wires at y 80 um (run 025: 13)
 026,2d9f295,ppr_cluster,global route repaired,24,9.1,0.0,2.7,0,,,,0.805,757 mm; detailed route started and stops with the session
+026,506a29e,ppr_cluster,detailed route,24,,,,,0,,,,"12 rounds (13148 2534 1679 137 34 15 15 5 2 1 1 0), 29 minutes at 12 threads, 704 mm; the first route of the top without a marker"
+026,506a29e,ppr_cluster,eco,24,-15.7,-23.9,-35.1,,0,159435,161973,0.994,"routed, before the swaps: setup -14.4 ps (cfg_in_valid to u_cfg.waiting[1]), hold -37.0 ps at FF on 865 endpoints (the south strip's centre clocked late); 8 delay-buffer swaps slowed channels3 and north"
+026,506a29e,ppr_cluster,patch,24,,,,,,,,,"FLW-0072: 868 hold misses against the limit of 300, counted before any swap; stopped"
+026,aa9cc81,ppr_cluster,patch,24,6.0,0.0,-0.5,,0,159442,,,"south strip 1 and east margin channel 2 delay buffers out; 796 threshold swaps, 5 delay cells, 1 clock leaf copy, 4 slew nets on M6-M7; 147 nets routed again in 4 rounds (244 15 2 0)"
+026,aa9cc81,ppr_cluster,sign-off,24,-0.1,-0.1,1.8,,0,,5020,,"SIGNOFF FAIL, 24 passed: setup -0.13 ps at SS on u_cfg.waiting[1] (1 endpoint); routing, lvs, clocks and electrical failed only on their pending rows, under which nothing failed; drc and ir (VDD 1.563%, VSS 1.624%) pass; 234.6 mW"
+026,53c31ba,ppr_cluster,patch,24,6.0,0.0,-0.9,,0,159443,,,"constraints read again after the shortening: 99 swaps, 5 delay cells, 1 split-load buffer and 1 resize for setup; 6 rounds (366 22 6 2 2 0); run by hand in a scratch folder"
+026,53c31ba,ppr_cluster,sign-off,24,5.7,0.0,-1.4,,0,,5020,,"SIGNOFF FAIL, 28 passed: hold -1.35 ps at FF on 46 ingress endpoints (ing4_data[26] to tile_ing_data[2074]); setup +5.7 ps; every other check passes"
+026,8c05177,ppr_cluster,patch,24,6.0,0.0,2.2,,0,159442,,,"hold margin 3 ps: 455 swaps, 5 delay cells, 1 split-load buffer and 1 resize for setup; 252 nets routed again in 6 rounds (366 22 6 2 2 0); run by hand in a scratch folder"
+026,8c05177,ppr_cluster,sign-off,24,5.7,0.0,2.2,,0,,5020,,"SIGNOFF PASS: 29 checks (-j 12, 25 minutes); clock slew 45.9 ps at TT; IR VDD 1.563% VSS 1.624%; 234.6 mW; record rewritten"

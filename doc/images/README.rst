@@ -97,10 +97,17 @@ Signal metal and placement pictures
    * - picture
      - what it shows
      - source
-   * - ppr_tile_routed.png, ppr_cluster_routed.png
-     - Signal metals M2 to M7 of each level's top cell, drawn by
+   * - ppr_tile_routed.png
+     - Signal metals M2 to M7 of the tile's top cell, drawn by
        flow/layout_image.py.
      - final.gds of run 011
+   * - ppr_cluster_routed.png
+     - Signal metals M2 to M7 of the top cell and of the tiles one level
+       down, drawn by flow/layout_image.py at a depth of 1
+       (``layout_image.py final.gds OUT 1000 520 1``). The M7 crossings
+       (violet) run over the lower tiles from the south strip to the
+       upper tiles' pins; the strips and channels are dark with wire.
+     - final.gds of run 026, the signed-off top
    * - ppr_tile_placed.png
      - The placed tile, drawn by flow/image.py.
      - 3_place.def of run 004
