@@ -85,7 +85,8 @@ First round
      - Every register gate's enable includes the local reset; control
        state of the window entries is on ungated flops.
      - gate-level runs of sign-off from all ones and random starts; the
-       four-state reset simulation (not yet built)
+       four-state reset simulation (``make reset-xsim``), which passes
+       on run 026's netlists
    * - R9
      - ``rst_n`` falling in mid-traffic had no stated outcome for
        packets, beats, words or replies.

@@ -10,16 +10,14 @@ provides at its boundary. Port behaviour is in *Header pre-parser
 cluster: interface*, and the design in *Header pre-parser cluster:
 specification*.
 
-The cluster is not signed off. The tile signed off in run 014 (SIGNOFF
-PASS with 27 checks, and with 28 under the release bars), and every
-cluster figure below is taken with that tile. The latest routed and
-signed-off top is run 023's (every check of sign-off, on its ECO
-database, since its patch's route did not converge): it meets setup at
-every corner, DRC and the top's static drop, and misses hold on 4
-endpoints by up to 2.5 ps, clock-pin slew on the 2 reset synchronizer
-flops, LVS by one short, slew on 5 pins and routing by 11 markers (see
-Open misses). Some figures below are still run 015's, run 018's or run
-022's; each names its run.
+Both levels are signed off. The tile signed off in run 014 (SIGNOFF
+PASS with 27 checks, and with 28 under the release bars) and again,
+with the same figures, in run 025. The cluster signed off in run 026
+(SIGNOFF PASS with 29 checks) on run 025's tile, with the descriptor
+strip's one-edge reset mend; its figures below are taken with that
+tile. Two of the project's own checks still miss (see Open misses).
+Some figures below are still run 015's, run 018's or run 022's; each
+names its run.
 
 Pin map
 -------
@@ -292,9 +290,8 @@ late branch loses delay buffers at its root's end in the patch stage.
 Run 015 had only the first two steps.
 
 The figures are from the project's clock insertion check on the
-sign-off netlists and parasitics of run 023's top (its ECO database,
-without the patch) and run 014's tile, with nominal latencies (no
-derating).
+sign-off netlists and parasitics of run 026's top and run 025's tile,
+with nominal latencies (no derating).
 
 .. list-table::
    :header-rows: 1
@@ -306,38 +303,40 @@ derating).
      - FF
    * - cluster pin to a tile's pin, worst
      - 270 ps (plan)
-     - 253.7 ps
-     - 211.3 ps
-     - 188.6 ps
+     - 253.1 ps
+     - 210.7 ps
+     - 188.0 ps
    * - spread of the eight tile pins
      - 30 ps (plan)
-     - 14.0 ps
-     - 20.8 ps
-     - 24.0 ps
+     - 14.6 ps
+     - 21.3 ps
+     - 24.5 ps
    * - tile pin to its latest flop
      - 290 ps (plan)
-     - 267.1 ps
-     - 215.0 ps
-     - 188.4 ps
+     - 266.7 ps
+     - 214.7 ps
+     - 188.0 ps
    * - cluster pin to any flop
      - 595 ps
-     - 526.7 ps
-     - 426.8 ps
-     - 377.0 ps
+     - 522.7 ps
+     - 425.4 ps
+     - 376.1 ps
    * - skew over all flops
      - 100 ps
-     - 89.3 ps
-     - 81.2 ps
+     - 86.5 ps
+     - 80.9 ps
      - 79.9 ps
-   * - strip flop to its tile's port register
+   * - strip flop to its tile's port register, range
      - 20 ps
-     - -42.4 ps
-     - -32.4 ps
-     - 38.0 ps
+     - -42.9 to 44.8 ps
+     - -37.6 to 38.1 ps
+     - -33.4 to 42.6 ps
 
-Run 023 is the first top to meet the skew over all flops at every
-corner (run 022: 124.0 ps at SS); the strip flops still miss their
-tiles' port registers, early at SS and TT and late at FF. In run 018
+Runs 023 and 026 meet the skew over all flops at every corner (run 022:
+124.0 ps at SS); the strip flops still miss their tiles' port
+registers, on both sides, at every corner. In run 026 the patch took
+one delay buffer out of the south strip's branch and two out of the
+east margin channel's, which ran 20 and 34 ps late at SS once routed. In run 018
 the skew at SS was set by one leaf of the central channel, whose flops
 came 29.5 ps after the tiles' latest flop; from run 022 on the patch
 feeds such a leaf from a node nearer its branch's root. The run-015
@@ -418,7 +417,7 @@ received, because the cluster does not end it.
 Sign-off bounds the wire from ``rst_n`` to the synchronizer's first
 stage to one period, and run 015 met the bound by 701.6 ps at SS. The
 project's four-state reset simulation, in which no control output may
-be unknown after reset, passes on run 023's top netlist with the
+be unknown after reset, passes on run 026's top netlist with the
 tile's.
 
 Configuration link
@@ -525,10 +524,10 @@ is left out, because the activity comes from a run without cell delays.
      - 0.10 mW
      - 022 sign-off
    * - cluster, eight tiles and the top
-     - 234.9 mW
+     - 234.6 mW
      -
      - about 1.5 mW
-     - 023 sign-off
+     - 026 sign-off
 
 In the cluster's sign-off each tile counts at the 23.76 mW of its own
 sign-off, which the cluster's sign-off configuration gives it, so the
@@ -539,15 +538,14 @@ The drop limit is 3% of the supply on each rail at 1.25 times peak
 power, in every tile instance, shared as 0.6% in the tile and 1.8% in
 the top at the workload's own power. The tile drops 0.537% (3.76 mV) on
 VDD and 0.503% (3.52 mV) on VSS at 23.76 mW (run 014 tile sign-off).
-The top's own worst points are 1.68% on VDD (11.8 mV, at a clock
-buffer in the channel east of u_tile4, (432.1, 167.7) um) and 1.80% on
-VSS (12.6 mV, in the south strip under u_tile6, (551.2, 5.9) um),
-within the top's 1.8% (run 023 sign-off; run 022: 1.34% and 1.78%; run
-015: 2.11% and 6.0%). The VSS figure is 1.7991%, 0.001 points under
-the limit.
+The top's own worst points are 1.563% on VDD (10.9 mV, at a clock
+buffer in the channel east of u_tile4, (431.6, 167.7) um) and 1.624% on
+VSS (11.4 mV, in the south strip under u_tile6, (531.5, 5.4) um),
+within the top's 1.8% (run 026 sign-off; run 023: 1.68% and 1.7991%;
+run 015: 2.11% and 6.0%).
 
 The drop for each instance at its own position is from the project's
-per-instance analysis of run 023's drop map. It adds the top's worst
+per-instance analysis of run 026's drop map. It adds the top's worst
 drop under the instance's supply pins to the tile's own worst drop and
 scales the sum to 1.25 times peak power. The method is in *Per-instance
 IR drop*, section How the figures are taken. Figures are in % of the
@@ -560,32 +558,32 @@ typical 0.7 V.
      - VDD
      - VSS
    * - ``u_tile0``
-     - 1.83% (12.84 mV)
-     - 1.62% (11.37 mV)
+     - 1.83% (12.83 mV)
+     - 1.62% (11.35 mV)
    * - ``u_tile1``
      - 1.69% (11.85 mV)
      - 1.57% (10.98 mV)
    * - ``u_tile2``
-     - 1.60% (11.23 mV)
-     - 1.69% (11.84 mV)
+     - 1.60% (11.22 mV)
+     - 1.69% (11.81 mV)
    * - ``u_tile3``
      - 1.64% (11.49 mV)
      - 1.56% (10.92 mV)
    * - ``u_tile4``
-     - 1.82% (12.72 mV)
+     - 1.82% (12.71 mV)
      - 1.50% (10.51 mV)
    * - ``u_tile5``
      - 1.52% (10.67 mV)
      - 1.52% (10.64 mV)
    * - ``u_tile6``
-     - 1.70% (11.91 mV)
-     - 2.04% (14.30 mV)
+     - 1.70% (11.90 mV)
+     - 2.03% (14.21 mV)
    * - ``u_tile7``
      - 1.70% (11.90 mV)
      - 1.72% (12.01 mV)
 
 Every instance is within the limit on both rails. The worst is
-``u_tile6`` on VSS, in the south-east corner (2.04%; run 015: 2.00%).
+``u_tile6`` on VSS, in the south-east corner (2.03%; run 023: 2.04%).
 
 Routing layers
 --------------
@@ -604,28 +602,28 @@ M1 to M6, and M7 for 0.45 um inside the configuration edge (since run
    :header-rows: 1
 
    * - layer
-     - top, run 023 route
+     - top, run 026 route
      - one tile, run 014 sign-off
    * - M1
      - none
      - none
    * - M2
-     - 90.8 mm
+     - 91.8 mm
      - 104.2 mm
    * - M3
-     - 154.4 mm
+     - 164.1 mm
      - 208.6 mm
    * - M4
-     - 84.6 mm
+     - 89.6 mm
      - 155.8 mm
    * - M5
-     - 68.0 mm
+     - 75.3 mm
      - 123.0 mm
    * - M6
-     - 39.0 mm
+     - 37.7 mm
      - 61.7 mm
    * - M7
-     - 261.4 mm
+     - 245.5 mm
      - none
    * - M8, M9
      - none
@@ -641,8 +639,8 @@ descriptors leave north on M5, and the west pins are on M4.
 Open misses
 -----------
 
-The cluster is not signed off. These are its open misses, each with its
-latest figure.
+Sign-off passes at both levels. These are the misses of the project's
+own checks, each with its latest figure.
 
 .. list-table::
    :header-rows: 1
@@ -650,55 +648,32 @@ latest figure.
    * - check
      - figure
      - run
-   * - hold
-     - -2.5 ps at FF on 4 endpoints (``tile_ing_data[2283]`` to
-       ``tile_ing_data[1558]`` on the scan path, and three others),
-       which the patch mends but whose route does not converge
-     - 023 sign-off
-   * - clock-pin slew
-     - 68.2 ps at TT (60) on the 2 flops of the reset synchronizer at
-       the end of a west leaf; the patch copies that leaf
-     - 023 sign-off
-   * - LVS
-     - 1 short, VSS to ``u_ingress5.out_valid`` on V6 over u_tile4's
-       south edge (354.5, 16.7), the router's M6 marker there
-     - 023 sign-off
-   * - routing
-     - 11 router markers: 7 M7 spacing between ingress crossings and
-       VSS at the south strip straps' ends (the lower tiles' south
-       edge), 2 M3 spacing of scan-enable nets with VSS at the west and
-       east edges, 2 M6 of ``u_ingress5.out_valid`` over u_tile4
-     - 023 sign-off
-   * - slew
-     - 5 pins over the slew limit at SS (worst 394.5 ps against 320 ps),
-       4 at TT and 4 at FF, at the far ends of long nets from the
-       middle channel to the south strip
-     - 023 sign-off
    * - flat timing
-     - func hold -8.8 ps at FF (``u_tile7/cfg_rsp_rdata[19]`` to
-       ``reply_mid_data[243]``); shift hold -2.5 ps at FF; setup met
-     - 023, project's check
+     - func setup -1.2 ps at SS on ``tile_rst_n[7]`` to
+       ``u_tile7/reset_n_port`` (met on the tile's view); func hold
+       -1.9 ps at FF on ingress inputs of ports 4 and 5, whose port
+       budgets count in the flat session from another reference
+       register than sign-off's; shift met
+     - 026, project's check
    * - clock insertion
-     - strip flop to its tile's port register -42.4 ps at SS, -32.4 ps
-       at TT and 38.0 ps at FF (20); tile pin 253.7 ps, any flop
-       526.7 ps and skew over all flops (89.3 ps at SS) are met
-     - 023, project's check
+     - strip flop to its tile's port register up to 44.8 ps at SS,
+       38.1 ps at TT and 42.6 ps at FF (20); tile pin 253.1 ps, any flop
+       522.7 ps and skew over all flops (86.5 ps at SS) are met
+     - 026, project's check
 
-Run 023's sign-off passed DRC, setup at every corner, the levels check,
-the clocks check's port skew and the top's static drop (VDD 1.68%, VSS
-1.80%, at most 1.8%). Its patch stage put 20 hold cells and one clock
-leaf copy on the routed database; its route ended at 189 markers, and
-a second patch without the routed markers' nets at 92, so the finish
-stage took the ECO database (11 markers).
+Run 026's sign-off passed every check, with setup +5.7 ps at SS and
+hold +2.2 ps at FF. Its detailed route ended with no marker, and its
+patch stage took delay buffers out of two late clock branches, swapped
+455 cells to slower flavours for hold, added 5 hold cells, one
+split-load buffer and one clock leaf copy, and routed its nets with no
+marker left.
 
 Not checked
 -----------
 
-* Run 023's sign-off ran every check; the kit has no antenna rules, so
+* Run 026's sign-off ran every check; the kit has no antenna rules, so
   antenna had nothing to judge. Its DRC ran on 337 of the die's 1,682
   windows, sign-off's default sample.
-* The patched databases of runs 022 and 023 were not signed off, since
-  their routes did not converge.
 * LVS is only sign-off's own check, which extracts the GDS and compares
   every instance pin with the database, taking the kit's cells as right.
   The netlist is compared with the RTL by equivalence. No other LVS was
@@ -713,7 +688,7 @@ Not checked
 * Scan was checked by a shift simulation through every chain only. No
   test patterns, capture timing or fault coverage were produced.
 * The hand-off views of the cluster (abstract, timing models,
-  parasitics and constraints) have not been written from a signed-off
-  database.
+  parasitics and constraints) were written from run 026's signed-off
+  database (``make handoff``) but not used at chip level.
 * The rule that the MAC sends no start beat during a reset cannot be
   checked by the cluster's testbench, which models no MAC.

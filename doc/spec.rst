@@ -435,7 +435,7 @@ this side: the tile came to 7,884 um2 and 52.0% after its repaired
 global route, and the cluster's floorplan gives 572.51 x 287.82 um. Run
 011 routed the top at this outline with the tiles of run 010 (616
 router markers after four rounds, runs/011), so the outline holds the
-design, although the top's timing is not yet closed in it.
+design; run 026 closed the top's timing in it and passed sign-off.
 
 The upper tile's ingress crosses the east half of the lower tile on M7:
 521 wires over about 60 um. M7 has a 64 nm pitch, so that is 937 tracks,

@@ -195,7 +195,8 @@ scan shift          PASS: tile 8 chains, 9,693 flops; top 16 chains,
                     84,121 flops
 reset simulation    PASS: RTL, the tile's netlist and the top's netlist
 SLVT share          PASS: 5.27% (22,962 of 435,824 cells)
-IR per instance     IR_RESULT
+IR per instance     PASS: worst u_tile6 on VSS, 2.03% at 1.25 times peak
+                    (at most 3%)
 ==================  =====================================================
 
 Not done
@@ -208,5 +209,8 @@ Not done
   trees and the tiles' port-register trees changed together, as before.
 * The second and third patches were run by hand in a scratch folder
   (above); ``make`` from a clean checkout runs the same stage itself.
-* The release run of the cluster (``signoff run --release``) and
-  ``make handoff`` on this record were not run.
+* The release run of the cluster (``signoff run --release``) was not
+  run. ``make handoff`` on this record wrote both levels' views in 3.6
+  minutes, with the manifest naming the verdict PASS.
+* The patch pieces that found nothing on this layout (strap-end cut,
+  via stacks at markers, wire edits) are still called by the build.

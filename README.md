@@ -69,8 +69,9 @@ not been made.
 * Own checks on run 026 with run 025's tile: the gate-level scan shift
   (16 chains, 84,121 flops) and the four-state reset simulation (RTL,
   the tile's netlist and the top's) pass, and the SLVT share is 5.27%
-  (22,962 of 435,824 cells). Three misses stand, each in
-  `signoff/pending`:
+  (22,962 of 435,824 cells), and the static drop per instance at 1.25
+  times peak meets 3% (worst u_tile6 on VSS, 2.03%; doc/ir_instances.rst).
+  Two misses stand, each in `signoff/pending`:
   * flat timing of both levels: setup -1.2 ps at SS on one path into
     a tile (`tile_rst_n[7]` to `u_tile7/reset_n_port`, which the tile's
     view reads met), and hold -1.9 ps at FF on ingress inputs of ports
@@ -80,12 +81,20 @@ not been made.
     and 42.6 ps (FF) away from their tiles' port registers, against 20;
     tile pin 253.1 ps (at most 270), any flop 522.7 ps (at most 595)
     and skew over all flops 86.5, 80.9 and 79.9 ps at SS, TT and FF (at
-    most 100) are met;
-  * IR per instance: see the table below.
+    most 100) are met.
 * Hand-off: `make handoff` writes both levels' views and fails unless
   the tile's views are those that the cluster's sign-off read. With run
-  023's sign-off record it wrote both levels' views in 3.5 minutes;
-  it has not been run on run 026's record.
+  026's sign-off record it wrote both levels' views in 3.6 minutes, and
+  the manifest names that record's verdict (PASS).
+* Patch pieces that run 026's layout did not need stay in the patch
+  stage, where they found nothing to do: cutting the south strip's strap
+  ends back to their last via (none to cut, since the floorplan does it
+  since commit dd252a0), taking out supply via stacks at the detailed
+  route's markers (it left none), and named wire edits (the list is
+  empty since commit dd252a0; run 023's edit of u_ingress5.out_valid's
+  M6 jog ran at commit 1b82791). They are still called by the build,
+  since moving them out changes the patch stage's key and would take
+  the top's patch and sign-off again.
 
 ## Targets and results
 
@@ -120,7 +129,7 @@ route and ECO, and commit 8c05177 for the patch and finish.
 | Vt mix | SLVT at most 25% | 5.27% of cells (22,962 of 435,824 at both levels) | 026, make slvt-share |
 | static IR drop, tile | 0.6% of the 2.4% | 0.537% (VDD) at 23.76 mW | 024 sign-off |
 | static IR drop, top | 1.8% of the 2.4% | met: 1.563% on VDD, 1.624% on VSS, with every tile drawing 23.76 mW (run 023: 1.68% and 1.7991%) | 026 sign-off |
-| static IR drop per instance | 3% at 1.25 x peak | met: worst u_tile6 VSS 2.04% (14.30 mV at 1.25 times); every instance 1.50% to 2.04% | 023, make ir-table |
+| static IR drop per instance | 3% at 1.25 x peak | met: worst u_tile6 VSS 2.03% (14.21 mV at 1.25 times) | 026, make ir-table |
 | tile power at TT, workload | about 22 mW | 23.76 mW | 024 sign-off |
 | DRC, tile | no class beyond a stock block's | passes; no router marker, no short | 024 sign-off |
 | DRC, cluster | no class beyond a stock block's | met: no marker outside the stock classes in sign-off's sample of 337 of 1,682 windows; no router marker; LVS passes | 026 sign-off |
