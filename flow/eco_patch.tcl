@@ -110,7 +110,9 @@ set routed_markers [expr {$eco_reroute ? "$build/6_eco_drc.rpt" : "$build/5_rout
 if {$patch_marker_stacks} {
   puts "Patch: [remove_marker_stacks [route_markers $routed_markers] $patch_neighbour_pins] supply via stacks taken out at markers"
 }
-puts "Patch: [edit_wires $patch_wire_edits $build/6_1_wire_edit] wire edits"
+if {[llength $patch_wire_edits]} {
+  puts "Patch: [edit_wires $patch_wire_edits $build/6_1_wire_edit] wire edits"
+}
 
 # The router records every net that the patch changes from here on
 global_route -start_incremental

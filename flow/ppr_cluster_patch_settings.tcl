@@ -67,13 +67,16 @@ set hold_patch_cell_limit 0
 # M7): run 023's worst (394.5 ps at SS) ran 128 um on M3.
 set patch_slew_layers M6-M7
 set patch_slew_nets 1
-# The same strap ends are cut back by the patch on a database
-# floorplanned before the floorplan did it (none to cut otherwise), and
-# the supply via stacks at spacing markers with scan enable nets go: run
-# 023's 2 M3 markers (flow/eco_fixes.tcl).
-set patch_strap_trim_layer M7
+# Off since run 026, whose layout needs neither: cutting the south
+# strip's strap ends back on a database floorplanned before the floorplan
+# did it (commit dd252a0), and taking out the supply via stacks at the
+# routed route's spacing markers with scan enable nets (run 023's 2 M3
+# markers). Both ran on run 023's ECO database from commit 1b82791 on,
+# and found nothing on run 026's (0 strap ends, 0 via stacks, with the
+# flow of commit 8c05177); their procedures stay in flow/eco_fixes.tcl.
+set patch_strap_trim_layer ""
 set patch_strap_trim_reach 0.5
-set patch_marker_stacks 1
+set patch_marker_stacks 0
 # A branch later than the tiles' port registers by more than the trim's
 # tolerance at SS loses delay buffers at the root's end of its chain
 # before the hold misses are counted (flow/eco_patch.tcl): run 026's
@@ -97,6 +100,7 @@ set patch_setup_margin 5
 # one track, jogged on M6 1.5 um inside u_tile4 (a short with the tile's
 # VSS and obstruction) and went on up the next track; the edit moved the
 # jog down to the M6 wire under the tile's edge (check_drc clean round
-# it). The floorplan's strap ends changed after that route, so the next
-# route is read before any edit is named here.
+# it); that edit ran at commit 1b82791. The floorplan's strap ends
+# changed after that route, and run 026's route needs no edit, so the
+# list is empty and the patch calls no edit.
 set patch_wire_edits {}
