@@ -168,6 +168,26 @@ mutants         30 of 30 and 20 of 20 caught
 size            16,773 cells (buffers and ties aside; at most 42,000)
 ==============  ==========================================================
 
+The patch's unused pieces out of the build
+------------------------------------------
+
+Three pieces of the patch found nothing on run 026: the cut of the
+south strip's strap ends (0 cut, since the floorplan has cut them since
+commit dd252a0), the removal of supply via stacks at the routed
+markers (the route left none) and the named wire edits (an empty list).
+Commit 349f1e4 takes them out of the top's build; their procedures stay
+in flow/eco_fixes.tcl. The patch and finish ran again with it from run
+026's ECO database (``make ppr_cluster`` in a copy of the build folder,
+from a worktree of that commit): the same 455 swaps, 5 delay cells, 801
+fill cells taken out, 252 nets routed again and no marker, and a DEF
+(header aside) and a netlist equal to the signed-off ones. The
+databases differ in bytes only, and sign-off's extracted parasitics
+are equal apart from their date line. ``signoff run --record -j 12`` on
+that build gave SIGNOFF PASS again with every figure as before (28
+checks passed; the lock check had nothing to compare from the
+worktree's folder, and ``signoff run --only lock`` in the project's
+folder passes). That build is the one now in build/ppr_cluster.
+
 Own checks on run 026
 ---------------------
 
@@ -212,5 +232,9 @@ Not done
 * The release run of the cluster (``signoff run --release``) was not
   run. ``make handoff`` on this record wrote both levels' views in 3.6
   minutes, with the manifest naming the verdict PASS.
-* The patch pieces that found nothing on this layout (strap-end cut,
-  via stacks at markers, wire edits) are still called by the build.
+* The finish stage's narrowing of M5 pads (none on run 026) stays in
+  the build, since a change to flow/finish.tcl re-keys the tile's final
+  stage.
+* The own checks ran on the sign-off outputs of commit 8c05177's patch;
+  commit 349f1e4's gave the same DEF, netlist and parasitics, and they
+  were not run again on it.

@@ -153,3 +153,5 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 026,53c31ba,ppr_cluster,sign-off,24,5.7,0.0,-1.4,,0,,5020,,"SIGNOFF FAIL, 28 passed: hold -1.35 ps at FF on 46 ingress endpoints (ing4_data[26] to tile_ing_data[2074]); setup +5.7 ps; every other check passes"
 026,8c05177,ppr_cluster,patch,24,6.0,0.0,2.2,,0,159442,,,"hold margin 3 ps: 455 swaps, 5 delay cells, 1 split-load buffer and 1 resize for setup; 252 nets routed again in 6 rounds (366 22 6 2 2 0); run by hand in a scratch folder"
 026,8c05177,ppr_cluster,sign-off,24,5.7,0.0,2.2,,0,,5020,,"SIGNOFF PASS: 29 checks (-j 12, 25 minutes); clock slew 45.9 ps at TT; IR VDD 1.563% VSS 1.624%; 234.6 mW; record rewritten"
+026,349f1e4,ppr_cluster,patch,24,6.0,0.0,2.2,,0,159442,,,"strap-end cut, via-stack removal and wire edits out of the build: the same swaps, cells and route as commit 8c05177's patch; DEF (header aside) and netlist equal to the signed-off ones"
+026,349f1e4,ppr_cluster,sign-off,24,5.7,0.0,2.2,,0,,5020,,"SIGNOFF PASS again, every figure as at commit 8c05177 (28 checks; lock not applicable from the worktree's folder, passes in the project's folder)"

@@ -38,7 +38,10 @@ not been made.
   database (record runs/028_run_026_routed_and_patched.rst), on run
   025's tile views. Its floorplan to global route are from the flow of
   commit 2d9f295, its detailed route and ECO from commit 506a29e (the
-  same route scripts), and its patch and finish from commit 8c05177.
+  same route scripts), and its patch and finish from commit 349f1e4
+  (commit 8c05177's patch gave the same DEF, netlist and parasitics,
+  and passed with 29 checks; the rerun at commit 349f1e4 passed again
+  with every figure equal).
   The RTL is the one frozen at commit 02eba5b with five changes in the
   top since the first freeze, the last the descriptor strip's reset,
   held one edge longer so that a reset sampled low at one edge lets no
@@ -86,15 +89,17 @@ not been made.
   the tile's views are those that the cluster's sign-off read. With run
   026's sign-off record it wrote both levels' views in 3.6 minutes, and
   the manifest names that record's verdict (PASS).
-* Patch pieces that run 026's layout did not need stay in the patch
-  stage, where they found nothing to do: cutting the south strip's strap
-  ends back to their last via (none to cut, since the floorplan does it
-  since commit dd252a0), taking out supply via stacks at the detailed
-  route's markers (it left none), and named wire edits (the list is
-  empty since commit dd252a0; run 023's edit of u_ingress5.out_valid's
-  M6 jog ran at commit 1b82791). They are still called by the build,
-  since moving them out changes the patch stage's key and would take
-  the top's patch and sign-off again.
+* Patch pieces that run 026's layout does not need are out of the
+  top's build since commit 349f1e4, and their procedures stay in
+  flow/eco_fixes.tcl: cutting the south strip's strap ends back to
+  their last via (the floorplan does it since commit dd252a0), taking
+  out supply via stacks at the detailed route's markers, and named wire
+  edits. All three ran on run 023's ECO database from commit 1b82791
+  (run 023's edit of u_ingress5.out_valid's M6 jog among them) and
+  found nothing on run 026's at commit 8c05177. The finish stage still
+  narrows M5 pads for databases floorplanned before the floorplan did
+  it (none on run 026), since a change to flow/finish.tcl would re-key
+  the tile's final stage.
 
 ## Targets and results
 
@@ -108,7 +113,7 @@ from detailed routing on, the run-023 figures from commit a285f01
 figures (the tile) from commit dd252a0, the run-025 figures (the
 tile) from commit 5c5e242, and the run-026 figures (the top) from
 commit 2d9f295 through global route, commit 506a29e for the detailed
-route and ECO, and commit 8c05177 for the patch and finish.
+route and ECO, and commit 349f1e4 for the patch and finish.
 
 | target | limit | measured | run |
 |---|---|---|---|
