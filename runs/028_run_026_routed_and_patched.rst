@@ -235,6 +235,11 @@ Not done
 * The finish stage's narrowing of M5 pads (none on run 026) stays in
   the build, since a change to flow/finish.tcl re-keys the tile's final
   stage.
+* The ECO stage reads the patch settings too, so its key in build/
+  moved with the settings' changes after it ran (commits aa9cc81 on),
+  and ``make ppr_cluster`` there would run the ECO again; the patch and
+  finish took the ECO database as built at commit 506a29e (``-o`` for
+  it). The ECO reads none of the settings that changed.
 * The own checks ran on the sign-off outputs of commit 8c05177's patch;
   commit 349f1e4's gave the same DEF, netlist and parasitics, and they
   were not run again on it.
