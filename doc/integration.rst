@@ -10,12 +10,13 @@ provides at its boundary. Port behaviour is in *Header pre-parser
 cluster: interface*, and the design in *Header pre-parser cluster:
 specification*.
 
-Both levels are signed off. The tile signed off in run 014 (SIGNOFF
-PASS with 27 checks, and with 28 under the release bars) and again,
-with the same figures, in run 025. The cluster signed off in run 026
-(SIGNOFF PASS with 29 checks) on run 025's tile, with the descriptor
-strip's one-edge reset mend; its figures below are taken with that
-tile. Two of the project's own checks still miss (see Open misses).
+Sign-off passes at both levels, but the design is not signed off while
+two of the project's own checks miss (see Open misses). The tile passed
+sign-off in run 014 (SIGNOFF PASS with 27 checks, and with 28 under the
+release bars) and again, with the same figures, in run 025. The cluster
+passed sign-off in run 026 (SIGNOFF PASS with 29 checks) on run 025's
+tile, with the descriptor strip's one-edge reset mend; its figures below
+are taken with that tile.
 Some figures below are still run 015's, run 018's or run 022's; each
 names its run.
 

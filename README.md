@@ -22,8 +22,9 @@ units, router markers and congestion maps).
 
 ## Status
 
-Both levels are **signed off** by `signoff run`, and release 1.0 has
-not been made.
+Sign-off (`signoff run`) passes at both levels, but the design is not
+signed off while two of the project's own checks miss (below), and
+release 1.0 has not been made.
 
 * Tile (`ppr_tile`): SIGNOFF PASS with 27 checks on run 025's database,
   which `make` built from a clean checkout of commit 5c5e242 on a new
@@ -163,8 +164,9 @@ route and ECO, and commit 349f1e4 for the patch and finish.
 The project needs the installed `signoff` command (the sign-off), Yosys
 with read_slang, OpenROAD and OpenSTA, KLayout, Icarus Verilog,
 Verilator, GNU make, Python 3 and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`. Only `SIGNOFF PASS` from
-`signoff` counts as signed off.
+OpenROAD-flow-scripts in `$FLOW_HOME`. The design is signed off when
+`signoff` gives SIGNOFF PASS at every level and the project's own checks
+pass.
 
 ## Use
 
