@@ -320,6 +320,8 @@ test-flat-timing:
 	  SDC=tests/cases/flat_timing_unmatched.sdc REPORT_DIR=$(ANALYSIS)/tests/unmatched $(STA) scripts/flat_timing.tcl)
 	$(call expect_failure,flat_timing_uncertainty,FAIL: setup WNS,\
 	  SDC=tests/cases/flat_timing_uncertainty.sdc REPORT_DIR=$(ANALYSIS)/tests/uncertainty $(STA) scripts/flat_timing.tcl)
+	$(call expect_failure,flat_timing_slew,FAIL: max slew at [0-9]* pins,\
+	  SDC=tests/cases/flat_timing_slew.sdc REPORT_DIR=$(ANALYSIS)/tests/slew $(STA) scripts/flat_timing.tcl)
 	$(call expect_failure,flat_timing_one_net,FAIL: [0-9]* drivers have no parasitics,\
 	  TILE_SPEF=tests/cases/flat_timing_one_net.spef REPORT_DIR=$(ANALYSIS)/tests/one_net $(STA) scripts/flat_timing.tcl)
 

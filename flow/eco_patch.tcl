@@ -35,9 +35,14 @@ report_stage 6_1_before
 # both levels reads such paths worse than the tile's timing view does
 # (run 018 at FF: u_tile1/cfg_rsp_rdata[18] to reply_mid_data[50] at
 # -5.9 ps flat against +1.1 ps here).
-proc hold_misses {margin tile_margin} {
+# A path from an input port gets a margin of its own: in flat timing of
+# both levels the port budgets count from the register nearest the mean
+# over the tiles' flops too, which arrived 4.3 ps before sign-off's at FF
+# in run 026 (ing4_data[17] to tile_ing_data[2065], +2.4 ps at sign-off
+# and -1.9 ps flat).
+proc hold_misses {margin tile_margin input_margin} {
   set misses {}
-  set reach [expr {max($margin, $tile_margin)}]
+  set reach [expr {max($margin, $tile_margin, $input_margin)}]
   foreach path [find_timing_paths -path_delay min -slack_max $reach -group_path_count 5000 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     set start [get_property $path startpoint]
@@ -45,6 +50,8 @@ proc hold_misses {margin tile_margin} {
     set iterm [sta::sta_to_db_pin $start]
     if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
       set limit $tile_margin
+    } elseif {[$start is_top_level_port]} {
+      set limit $input_margin
     }
     if {$slack <= $limit} {
       lappend misses [list [get_full_name [get_property $path endpoint]] $slack $limit]
@@ -91,7 +98,10 @@ if {$clock_branches && $patch_clock_shorten} {
 # hold_patch_cell_limit after the swaps, since each new cell and its
 # neighbours' nets are routed again: run 023's 20 delay cells left 81
 # new markers beside them.
-set misses [hold_misses $hold_patch_margin $hold_patch_tile_margin]
+if {![info exists hold_patch_input_margin]} {
+  set hold_patch_input_margin $hold_patch_margin
+}
+set misses [hold_misses $hold_patch_margin $hold_patch_tile_margin $hold_patch_input_margin]
 if {$hold_patch_vt_swap} {
   set misses [swap_for_hold $misses $hold_patch_swap_setup_margin]
   set misses [lsearch -all -inline -not [lmap miss $misses {expr {[lindex $miss 1] < $hold_patch_cell_limit ? $miss : ""}}] {}]

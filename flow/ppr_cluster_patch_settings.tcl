@@ -36,6 +36,9 @@ set hold_patch_margin 3
 # Paths from the tiles' registers read up to 7 ps worse in flat timing
 # than on the tile's view (run 018).
 set hold_patch_tile_margin 8
+# Paths from the input ports read 4.3 ps worse in flat timing than at
+# sign-off, whose port budgets count from another register (run 026).
+set hold_patch_input_margin 8
 set hold_patch_limit 300
 # Nets of the cells beside a new one are routed again only when short:
 # at most this many pins and this span (um) of their pins

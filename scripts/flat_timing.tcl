@@ -16,6 +16,13 @@ if {$hold_wns < 0} {
   fail [format "hold WNS %.1f ps" $hold_wns]
 }
 
+# Slew at every cell pin, those behind the tiles' edges too, whose views
+# sign-off reads at the top
+set slew_violations [sta::max_slew_violation_count]
+if {$slew_violations > 0} {
+  fail "max slew at $slew_violations pins"
+}
+
 set file [open $report w]
 puts $file "mode $mode"
 puts $file "corner $corner"
@@ -30,6 +37,7 @@ puts $file "sdc_warnings [llength $sdc_warnings]"
 puts $file [format "setup_wns_ps %.1f" $setup_wns]
 puts $file [format "setup_tns_ps %.1f" $setup_tns]
 puts $file [format "hold_wns_ps %.1f" $hold_wns]
+puts $file "max_slew_violations $slew_violations"
 close $file
 
 # worst paths
@@ -38,5 +46,7 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   > $report_dir/$name.hold.txt
 
-finish $report [format "flat timing %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-  $mode $corner $setup_wns $setup_tns $hold_wns]
+report_check_types -max_slew -violators > $report_dir/$name.slew.txt
+
+finish $report [format "flat timing %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew violations" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $slew_violations]
