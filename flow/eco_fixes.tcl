@@ -76,12 +76,13 @@ proc path_cells {path} {
 # only while the worst setup slack through the cell stays at least
 # setup_margin and the hold slack into a swapped register does not fall
 # below the miss's limit or its own value before. misses: {endpoint
-# slack limit} as hold_misses gives them. Returns the misses left.
+# slack limit cell_limit} as hold_misses gives them. Returns the misses
+# left.
 proc swap_for_hold {misses setup_margin} {
   set left {}
   set swaps 0
   foreach miss $misses {
-    lassign $miss pin_name slack limit
+    lassign $miss pin_name slack limit cell_limit
     set slack [worst_slack min -to [get_pins $pin_name]]
     for {set round 0} {$round < 3 && $slack < $limit} {incr round} {
       set path [lindex [find_timing_paths -path_delay min -to [get_pins $pin_name]] 0]
@@ -112,7 +113,7 @@ proc swap_for_hold {misses setup_margin} {
       if {!$changed} break
     }
     if {$slack < $limit} {
-      lappend left [list $pin_name $slack $limit]
+      lappend left [list $pin_name $slack $limit $cell_limit]
     }
   }
   puts "Hold swaps: $swaps, misses left [llength $left]"

@@ -40,21 +40,23 @@ report_stage 6_1_before
 # over the tiles' flops too, which arrived 4.3 ps before sign-off's at FF
 # in run 026 (ing4_data[17] to tile_ing_data[2065], +2.4 ps at sign-off
 # and -1.9 ps flat).
-proc hold_misses {margin tile_margin input_margin} {
+proc hold_misses {margin tile_margin input_margin input_cell_limit} {
   set misses {}
   set reach [expr {max($margin, $tile_margin, $input_margin)}]
   foreach path [find_timing_paths -path_delay min -slack_max $reach -group_path_count 5000 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     set start [get_property $path startpoint]
     set limit $margin
+    set cell_limit $::hold_patch_cell_limit
     set iterm [sta::sta_to_db_pin $start]
     if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
       set limit $tile_margin
     } elseif {[$start is_top_level_port]} {
       set limit $input_margin
+      set cell_limit $input_cell_limit
     }
     if {$slack <= $limit} {
-      lappend misses [list [get_full_name [get_property $path endpoint]] $slack $limit]
+      lappend misses [list [get_full_name [get_property $path endpoint]] $slack $limit $cell_limit]
     }
   }
   return $misses
@@ -100,11 +102,12 @@ if {$clock_branches && $patch_clock_shorten} {
 # new markers beside them.
 if {![info exists hold_patch_input_margin]} {
   set hold_patch_input_margin $hold_patch_margin
+  set hold_patch_input_cell_limit $hold_patch_cell_limit
 }
-set misses [hold_misses $hold_patch_margin $hold_patch_tile_margin $hold_patch_input_margin]
+set misses [hold_misses $hold_patch_margin $hold_patch_tile_margin $hold_patch_input_margin $hold_patch_input_cell_limit]
 if {$hold_patch_vt_swap} {
   set misses [swap_for_hold $misses $hold_patch_swap_setup_margin]
-  set misses [lsearch -all -inline -not [lmap miss $misses {expr {[lindex $miss 1] < $hold_patch_cell_limit ? $miss : ""}}] {}]
+  set misses [lsearch -all -inline -not [lmap miss $misses {expr {[lindex $miss 1] < [lindex $miss 3] ? $miss : ""}}] {}]
 }
 check_hold_cell_count $misses
 

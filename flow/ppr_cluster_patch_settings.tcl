@@ -37,8 +37,10 @@ set hold_patch_margin 3
 # than on the tile's view (run 018).
 set hold_patch_tile_margin 8
 # Paths from the input ports read 4.3 ps worse in flat timing than at
-# sign-off, whose port budgets count from another register (run 026).
+# sign-off, whose port budgets count from another register (run 026), so
+# they keep a larger margin and get delay cells below 5 ps after swaps.
 set hold_patch_input_margin 8
+set hold_patch_input_cell_limit 5
 set hold_patch_limit 300
 # Nets of the cells beside a new one are routed again only when short:
 # at most this many pins and this span (um) of their pins
