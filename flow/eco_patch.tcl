@@ -332,11 +332,20 @@ if {![llength $new_cells]} {
   utl::warn FLW 71 "nothing to patch"
 }
 
-# Long nets over the slew limit lose their wires and guides here and are
+# Long nets over the slew limit get a buffer at the middle of their
+# wire (patch_slew_split), or lose their wires and guides here and are
 # routed again on the upper layers after the incremental global route
 # (flow/eco_fixes.tcl).
 set slew_nets {}
-if {$patch_slew_nets} {
+if {$patch_slew_nets && $patch_slew_split ne ""} {
+  foreach inst [split_slew_nets [slew_violations] $patch_slew_split] {
+    lappend new_cells $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched_nets $net }
+    }
+  }
+} elseif {$patch_slew_nets} {
   set slew_nets [slew_violations]
   foreach net $slew_nets {
     if {[$net getSigType] ne "SIGNAL"} {
