@@ -105,9 +105,13 @@ if {![info exists hold_patch_input_margin]} {
   set hold_patch_input_cell_limit $hold_patch_cell_limit
 }
 set misses [hold_misses $hold_patch_margin $hold_patch_tile_margin $hold_patch_input_margin $hold_patch_input_cell_limit]
+set cell_limits {}
+foreach miss $misses {
+  dict set cell_limits [lindex $miss 0] [lindex $miss 3]
+}
 if {$hold_patch_vt_swap} {
   set misses [swap_for_hold $misses $hold_patch_swap_setup_margin]
-  set misses [lsearch -all -inline -not [lmap miss $misses {expr {[lindex $miss 1] < [lindex $miss 3] ? $miss : ""}}] {}]
+  set misses [lsearch -all -inline -not [lmap miss $misses {expr {[lindex $miss 1] < [dict get $cell_limits [lindex $miss 0]] ? $miss : ""}}] {}]
 }
 check_hold_cell_count $misses
 
@@ -332,9 +336,84 @@ if {![llength $new_cells]} {
   utl::warn FLW 71 "nothing to patch"
 }
 
+# Nets over the slew limit get a buffer at the middle of their routed
+# wire, which drives every load of the net. The buffer goes to the wire's
+# point nearest the midpoint between the driver and the loads' centre, so
+# that a net climbing a side channel gets it in the channel, where the
+# legalizer finds a site. Run 027's route left 20 such nets, most of them
+# ingress bits of the upper tiles that the router took up a channel
+# between the lower tiles on M3 or M5 for about 130 um, not over them on
+# M7. Returns the new buffers.
+proc split_slew_nets {nets master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffers {}
+  foreach net $nets {
+    set drivers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [location $iterm]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend drivers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $drivers] != 1 || ![llength $loads] || [$net getWire] eq "NULL"} {
+      utl::error FLW 96 "slew net [$net getName]: [llength $drivers] drivers, [llength $loads] loads"
+    }
+    lassign [lindex $drivers 0] dx dy
+    set lx 0
+    set ly 0
+    foreach iterm $loads {
+      lassign [location $iterm] px py
+      set lx [expr {$lx + $px / double([llength $loads])}]
+      set ly [expr {$ly + $py / double([llength $loads])}]
+    }
+    set mx [expr {($dx + $lx) / 2.0}]
+    set my [expr {($dy + $ly) / 2.0}]
+
+    # nearest point of the routed wire
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set best ""
+    set best_distance 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+      lassign [$decoder getPoint] px py
+      set distance [expr {abs($px - $mx) + abs($py - $my)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $px $py]
+        set best_distance $distance
+      }
+    }
+    lassign $best bx by
+
+    set load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set name slew_patch_[llength $buffers]
+    insert_buffer -buffer_cell $master -load_pins $load_pins \
+      -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+    # insert_buffer may number the names that it is given
+    set buffer ""
+    foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "" || [[lindex $loads 0] getNet] eq $net} {
+      utl::error FLW 97 "no buffer ahead of the loads of [$net getName]"
+    }
+    puts [format "Slew patch: %s split at (%.1f, %.1f) by %s" [$net getName] \
+      [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}] [$buffer getName]]
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
 # Long nets over the slew limit get a buffer at the middle of their
-# wire (patch_slew_split), or lose their wires and guides here and are
-# routed again on the upper layers after the incremental global route
+# wire (patch_slew_split, above), or lose their wires and guides here and
+# are routed again on the upper layers after the incremental global route
 # (flow/eco_fixes.tcl).
 set slew_nets {}
 if {$patch_slew_nets && $patch_slew_split ne ""} {

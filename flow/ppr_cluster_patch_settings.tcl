@@ -76,7 +76,7 @@ set patch_slew_nets 1
 # such nets are ingress bits of the upper tiles that climb a channel
 # between the lower tiles, and M7 over the tiles has no room for them
 # (run 027's patch: no guide on M6-M7 for tile_ing_data[798]). Each gets
-# a buffer at the middle of its wire instead (flow/eco_fixes.tcl).
+# a buffer at the middle of its wire instead (flow/eco_patch.tcl).
 set patch_slew_split BUFx12f_ASAP7_75t_L
 # Off since run 026, whose layout needs neither: cutting the south
 # strip's strap ends back on a database floorplanned before the floorplan
