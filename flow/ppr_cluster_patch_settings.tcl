@@ -47,15 +47,16 @@ set hold_patch_limit 300
 # (flow/eco_patch.tcl, from run 022's patch).
 set patch_neighbour_pins 8
 set patch_neighbour_span 20
-# The routed markers' signal nets are not routed again in the patch
-# (flow/eco_patch.tcl). Run 023's patch did so for its 7 M7 markers at
-# the south strip straps' ends, with each offending track blocked: the 7
-# ingress crossings, which run from the south edge to the upper tiles
-# mostly on M7 over the lower ones, came back with 100 markers on them,
-# most of them M7 shorts with the crossings that they met over the
-# tiles, and the blockages stood closer than 0.072 um to the next
-# tracks' crossings (6 more).
-set patch_route_markers 0
+# The routed markers' signal nets are routed again in the patch
+# (flow/eco_patch.tcl). Run 027's route ended with 4 M6 shorts, three
+# ingress bits of u_tile7 against u_tile6's edge where they climb to M7.
+# Run 023's patch did the same for its 7 M7 markers at the south strip
+# straps' ends, with each offending track blocked: those 7 ingress
+# crossings came back with 100 markers on them, most of them M7 shorts
+# with the crossings that they met over the tiles, and the blockages
+# stood closer than 0.072 um to the next tracks' crossings (6 more).
+# Run 026's route had no marker.
+set patch_route_markers 1
 # Rounds of routing the markers' nets again after the patch's route
 # (flow/eco_patch.tcl)
 set patch_marker_rounds 2
