@@ -376,22 +376,37 @@ proc split_slew_nets {nets master} {
     set mx [expr {($dx + $lx) / 2.0}]
     set my [expr {($dy + $ly) / 2.0}]
 
-    # nearest point of the routed wire
+    # nearest point of the routed wire, on its segments
     set decoder [odb::dbWireDecoder]
     $decoder begin [$net getWire]
     set best ""
     set best_distance 0
+    set previous ""
     while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        set previous ""
+        continue
+      }
       if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
       lassign [$decoder getPoint] px py
-      set distance [expr {abs($px - $mx) + abs($py - $my)}]
+      if {$previous eq ""} {
+        set previous [list $px $py]
+      }
+      lassign $previous qx qy
+      set cx [expr {min(max($mx, min($px, $qx)), max($px, $qx))}]
+      set cy [expr {min(max($my, min($py, $qy)), max($py, $qy))}]
+      set distance [expr {abs($cx - $mx) + abs($cy - $my)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best [list $px $py]
+        set best [list $cx $cy]
         set best_distance $distance
       }
+      set previous [list $px $py]
     }
     lassign $best bx by
 
+    # The crossings to the tiles are held from repair (flow/blocks.tcl).
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     set load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     set name slew_patch_[llength $buffers]
     insert_buffer -buffer_cell $master -load_pins $load_pins \
@@ -404,6 +419,7 @@ proc split_slew_nets {nets master} {
     if {$buffer eq "" || [[lindex $loads 0] getNet] eq $net} {
       utl::error FLW 97 "no buffer ahead of the loads of [$net getName]"
     }
+    $net setDoNotTouch $held
     puts [format "Slew patch: %s split at (%.1f, %.1f) by %s" [$net getName] \
       [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}] [$buffer getName]]
     lappend buffers $buffer
