@@ -404,6 +404,22 @@ proc split_slew_nets {nets master} {
     }
     lassign $best bx by
 
+    # A point over a tile, where the wire runs on M7, moves to the nearest
+    # channel beside it, since the legalizer reaches no site from there
+    # (DPL-0036 on net33348, run 027).
+    set step [expr {round(2.0 * $dbu)}]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {$bx <= [$box xMin] || $bx >= [$box xMax] || $by <= [$box yMin] || $by >= [$box yMax]} continue
+      set moves [list \
+        [list [expr {$bx - [$box xMin]}] [expr {[$box xMin] - $step}] $by] \
+        [list [expr {[$box xMax] - $bx}] [expr {[$box xMax] + $step}] $by] \
+        [list [expr {$by - [$box yMin]}] $bx [expr {[$box yMin] - $step}]] \
+        [list [expr {[$box yMax] - $by}] $bx [expr {[$box yMax] + $step}]]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] - bx by
+    }
+
     # The crossings to the tiles are held from repair (flow/blocks.tcl).
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0

@@ -155,3 +155,14 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 026,8c05177,ppr_cluster,sign-off,24,5.7,0.0,2.2,,0,,5020,,"SIGNOFF PASS: 29 checks (-j 12, 25 minutes); clock slew 45.9 ps at TT; IR VDD 1.563% VSS 1.624%; 234.6 mW; record rewritten"
 026,349f1e4,ppr_cluster,patch,24,6.0,0.0,2.2,,0,159442,,,"strap-end cut, via-stack removal and wire edits out of the build: the same swaps, cells and route as commit 8c05177's patch; DEF (header aside) and netlist equal to the signed-off ones"
 026,349f1e4,ppr_cluster,sign-off,24,5.7,0.0,2.2,,0,,5020,,"SIGNOFF PASS again, every figure as at commit 8c05177 (28 checks; lock not applicable from the worktree's folder, passes in the project's folder)"
+027,8c8c753,ppr_cluster,placement,24,-130.5,-130.5,38.0,,,26228,130807,0.803,"run 025's tile with views that limit input slew to 320 ps: repair finds 2047 slew violations (run 026: 546), the upper tiles' ingress crossings on placement estimates, and gives 1502 of them a BUFx16f driver in the south strip; worst path config_rst_n to u_cfg_stage_tile7"
+027,8c8c753,ppr_cluster,clock tree,24,-151.6,-1109.0,3.7,,,31873,131513,0.807,"worst path config_rst_n to u_cfg_stage_tile7.request_valid_out (run 026: -126.8 ps)"
+027,8c8c753,ppr_cluster,global route,24,-53.7,-1417.7,-13.3,2,,31884,131515,0.807,"764 mm; repair: 422 slew violations (run 026: 173), 667 buffers in 420 nets, 116 hold buffers"
+027,8c8c753,ppr_cluster,global route repaired,24,7.9,0.0,4.9,0,,32766,131692,0.808,
+027,8c8c753,ppr_cluster,detailed route,24,,,,,4,,,,"27 rounds (12873 2640 1851 129 51 25 25 11 5 5 5 then 4 for 16 rounds), 31 minutes at 12 threads, 715 mm; 4 M6 shorts at u_tile6's east edge on three ingress bits of u_tile7"
+027,4513950,ppr_cluster,eco,24,-4.4,-4.4,-15.4,,4,159699,161973,0.994,"routed, before the swaps: setup -8.8 ps, hold -17.3 ps; 7 threshold swaps"
+027,890bdca,ppr_cluster,patch,24,,,,,,,,,"FLW-0087: 20 nets over the slew limit after routing, most of them upper tiles' ingress bits up a channel on M3 or M5; no guide on M6-M7 for tile_ing_data[798]; stopped"
+027,0a83811,ppr_cluster,floorplan,24,,,,,,,,,"make started the floorplan again, which sources flow/eco_fixes.tcl that this commit had changed; stopped after 40 s with the floorplan database untouched (its log overwritten), and eco_fixes.tcl restored as at 8c8c753 (commit 61d05ed)"
+027,61d05ed,ppr_cluster,eco,24,,,,,,,,,"stopped after a minute to turn on the patch's routing of the route's markers, a setting that the ECO reads too"
+027,4513950,ppr_cluster,patch,24,,,,,,,,,"RSZ-3017: the slew split could not buffer tile_ing_data[798], a crossing held from repair; the first split had put net33352's buffer at the far end of its channel run; stopped"
+027,5cb4778,ppr_cluster,patch,24,,,,,,,,,"91 swaps, 2 delay cells, 8 setup cells, 20 slew splits; DPL-0036: the split of net33348, which runs on M7 over u_tile6, put its buffer 43 um inside the tile, out of the legalizer's reach; stopped"
