@@ -449,7 +449,22 @@ proc split_slew_nets {nets master} {
 # (flow/eco_fixes.tcl).
 set slew_nets {}
 if {$patch_slew_nets && $patch_slew_split ne ""} {
-  foreach inst [split_slew_nets [slew_violations] $patch_slew_split] {
+  set split_nets [slew_violations]
+  # The signal nets of two pins at the route's markers are split too, so
+  # that both halves get guides of their own: run 027's 4 M6 shorts were
+  # jogs between M7 tracks inside u_tile6 and at its east edge, on
+  # ingress bits of u_tile7, and stayed through every round of routing
+  # them again on their old guides.
+  if {$patch_route_markers && $patch_split_markers} {
+    foreach marker [route_markers $routed_markers] {
+      foreach {- name} [regexp -all -inline {net:(\S+)} [lindex $marker 1]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} continue
+        if {[lsearch -exact $split_nets $net] < 0} { lappend split_nets $net }
+      }
+    }
+  }
+  foreach inst [split_slew_nets $split_nets $patch_slew_split] {
     lappend new_cells $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -57,6 +57,10 @@ set patch_neighbour_span 20
 # stood closer than 0.072 um to the next tracks' crossings (6 more).
 # Run 026's route had no marker.
 set patch_route_markers 1
+# Run 027's 4 markers stayed through every round of routing their nets
+# again on their old guides, so nets of two pins at the markers get the
+# slew split's buffer as well (flow/eco_patch.tcl).
+set patch_split_markers 1
 # Rounds of routing the markers' nets again after the patch's route
 # (flow/eco_patch.tcl)
 set patch_marker_rounds 2
