@@ -166,3 +166,4 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 027,61d05ed,ppr_cluster,eco,24,,,,,,,,,"stopped after a minute to turn on the patch's routing of the route's markers, a setting that the ECO reads too"
 027,4513950,ppr_cluster,patch,24,,,,,,,,,"RSZ-3017: the slew split could not buffer tile_ing_data[798], a crossing held from repair; the first split had put net33352's buffer at the far end of its channel run; stopped"
 027,5cb4778,ppr_cluster,patch,24,,,,,,,,,"91 swaps, 2 delay cells, 8 setup cells, 20 slew splits; DPL-0036: the split of net33348, which runs on M7 over u_tile6, put its buffer 43 um inside the tile, out of the legalizer's reach; stopped"
+027,d7f60ae,ppr_cluster,patch,24,,,,,4,,,,"91 swaps, 2 delay cells, 8 setup cells, 20 slew splits, 338 nets routed again; the route's 4 M6 shorts (three ingress bits of u_tile7, jogging between M7 tracks inside u_tile6 and at its east edge) stayed through two passes of routing their nets again on the old guides; stopped in the second pass"
