@@ -173,10 +173,19 @@ $(BUILD)/$(1)/6_1_patch.odb: $(BUILD)/$(1)/6_1_patch.md5
 	$$(built)
 	@cat $$(@D)/6_1_patch.rpt
 
-$(BUILD)/$(1)/final.md5: $(BUILD)/$(1)/6_1_patch.odb flow/gds.py $(2) FORCE
+# A second round on the first one's routed database, where the level
+# asks for it (PATCH_ROUNDS)
+$(BUILD)/$(1)/6_2_patch.md5: $(BUILD)/$(1)/6_1_patch.odb $(2) FORCE
+	$$(call inputs,$(1),flow/eco_patch.tcl constraints/$(1).sdc,$(BUILD)/$(1)/6_2_patch.odb)
+$(BUILD)/$(1)/6_2_patch.odb: $(BUILD)/$(1)/6_2_patch.md5
+	PATCH_ROUND=2 CORNERS="$(PATCH_CORNERS_$(1))" $$(call openroad,$(1),flow/eco_patch.tcl,$$(@D)/6_2_patch.log)
+	$$(built)
+	@cat $$(@D)/6_2_patch.rpt
+
+$(BUILD)/$(1)/final.md5: $(BUILD)/$(1)/6_$(PATCH_ROUNDS_$(1))_patch.odb flow/gds.py $(2) FORCE
 	$$(call inputs,$(1),flow/finish.tcl constraints/$(1).sdc,$(BUILD)/$(1)/final.gds)
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.md5
-	$$(call openroad,$(1),flow/finish.tcl,$$(@D)/final.log)
+	PATCH_ROUND=$(PATCH_ROUNDS_$(1)) $$(call openroad,$(1),flow/finish.tcl,$$(@D)/final.log)
 	klayout -zz -r flow/gds.py -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd def_file=$$(@D)/final.def -rd top=$(1) -rd out=$$@ \
 	  -rd lefs="$(KIT_LEF) $(3)" -rd layouts="$(KIT_GDS) $(4)" > $$(@D)/gds.log 2>&1 || { tail -n 20 $$(@D)/gds.log; exit 1; }
@@ -189,6 +198,11 @@ endef
 # (flow/eco_fixes.tcl). The tile's stays as it was signed off.
 PATCH_CORNERS_ppr_tile := TT FF
 PATCH_CORNERS_ppr_cluster := SS TT FF
+# The cluster's second round splits the nets that its first round's
+# route left over the slew limit (run 027: wire31798/A and
+# u_tile1/ing_data[215] at SS).
+PATCH_ROUNDS_ppr_tile := 1
+PATCH_ROUNDS_ppr_cluster := 2
 KIT_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds SL_220121a.gds R_220121a.gds)
 $(eval $(call back_end,ppr_tile,,,))
 $(eval $(call back_end,ppr_cluster,$(TILE_VIEWS),$(BUILD)/ppr_tile/ppr_tile.lef,$(BUILD)/ppr_tile/final.gds))

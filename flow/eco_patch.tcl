@@ -8,17 +8,24 @@ source flow/checks.tcl
 source flow/blocks.tcl
 source flow/eco_fixes.tcl
 
+# A second round (PATCH_ROUND 2) patches the first round's routed
+# database for what its route left, such as nets that came out over the
+# slew limit once routed again.
+set round [expr {[info exists ::env(PATCH_ROUND)] ? $::env(PATCH_ROUND) : 1}]
+set patch_source [expr {$round == 1 ? "6_eco" : "6_[expr {$round - 1}]_patch"}]
+set patch_stage 6_${round}_patch
+
 # The RVT flavour, which sign-off times as well, for the hold swaps
 if {$hold_patch_vt_swap} {
   read_flavor_liberty RVT
 }
-read_db $build/6_eco.odb
+read_db $build/$patch_source.odb
 set ::clock_tree_built 1
 if {!$constraints_after_parasitics} { read_constraints }
 set_wire_estimates
 set_dont_use $dont_use
 set_global_routing_layers
-extract_copy $build/6_eco.odb $build/6_1_before.spef
+extract_copy $build/$patch_source.odb $build/6_${round}_before.spef
 # The constraints come after the extracted parasitics: the port budgets
 # count from the register whose clock arrives nearest the mean, which
 # the SDC picks when it is read. Read before the parasitics, it picked
@@ -27,7 +34,7 @@ extract_copy $build/6_eco.odb $build/6_1_before.spef
 # sign-off found -5.3 ps (run 018, FF); read after, it gives -5.26 ps.
 if {$constraints_after_parasitics} { read_constraints }
 source flow/report.tcl
-report_stage 6_1_before
+report_stage 6_${round}_before
 
 # Hold misses at FF, each mended by a delay cell ahead of its endpoint,
 # the smallest of the hold cells whose delay covers the miss. A path
@@ -123,12 +130,12 @@ check_hold_cell_count $misses
 if {$patch_strap_trim_layer ne ""} {
   puts "Patch: [trim_strap_ends $patch_strap_trim_layer $patch_strap_trim_reach] strap ends cut back on $patch_strap_trim_layer"
 }
-set routed_markers [expr {$eco_reroute ? "$build/6_eco_drc.rpt" : "$build/5_route_drc.rpt"}]
+set routed_markers [expr {$round > 1 ? "$build/${patch_source}_drc.rpt" : $eco_reroute ? "$build/6_eco_drc.rpt" : "$build/5_route_drc.rpt"}]
 if {$patch_marker_stacks} {
   puts "Patch: [remove_marker_stacks [route_markers $routed_markers] $patch_neighbour_pins] supply via stacks taken out at markers"
 }
 if {[llength $patch_wire_edits]} {
-  puts "Patch: [edit_wires $patch_wire_edits $build/6_1_wire_edit] wire edits"
+  puts "Patch: [edit_wires $patch_wire_edits $build/6_${round}_wire_edit] wire edits"
 }
 
 # The router records every net that the patch changes from here on
@@ -337,10 +344,10 @@ if {![llength $new_cells]} {
 }
 
 # Nets over the slew limit get a buffer at the middle of their routed
-# wire, which drives every load of the net. The buffer goes to the wire's
-# point nearest the midpoint between the driver and the loads' centre, so
-# that a net climbing a side channel gets it in the channel, where the
-# legalizer finds a site. Run 027's route left 20 such nets, most of them
+# wire, which drives the load farthest from the driver. The buffer goes
+# to the wire's point nearest the midpoint between the driver and that
+# load, so that a net climbing a side channel gets it in the channel,
+# where the legalizer finds a site. Run 027's route left 20 such nets, most of them
 # ingress bits of the upper tiles that the router took up a channel
 # between the lower tiles on M3 or M5 for about 130 um, not over them on
 # M7. Returns the new buffers.
@@ -366,13 +373,21 @@ proc split_slew_nets {nets master} {
       utl::error FLW 96 "slew net [$net getName]: [llength $drivers] drivers, [llength $loads] loads"
     }
     lassign [lindex $drivers 0] dx dy
-    set lx 0
-    set ly 0
+    # Of several loads, the farthest from the driver gets the buffer, since
+    # it sees the slowest edge: on the loads' centre, run 027's split of
+    # net40164 came out beside its driver and left wire31798/A at 371 ps.
+    set far ""
+    set far_distance -1
     foreach iterm $loads {
       lassign [location $iterm] px py
-      set lx [expr {$lx + $px / double([llength $loads])}]
-      set ly [expr {$ly + $py / double([llength $loads])}]
+      set distance [expr {abs($px - $dx) + abs($py - $dy)}]
+      if {$distance > $far_distance} {
+        set far $iterm
+        set far_distance $distance
+      }
     }
+    set loads [list $far]
+    lassign [location $far] lx ly
     set mx [expr {($dx + $lx) / 2.0}]
     set my [expr {($dy + $ly) / 2.0}]
 
@@ -586,7 +601,7 @@ foreach inst $new_cells {
 set blockages {}
 if {$patch_route_markers} {
   set tech [[ord::get_db] getTech]
-  set marker_file [expr {$eco_reroute ? "$build/6_eco_drc.rpt" : "$build/5_route_drc.rpt"}]
+  set marker_file $routed_markers
   foreach marker [route_markers $marker_file] {
     lassign $marker type sources x1 y1 x2 y2 layer_name
     set signal {}
@@ -649,7 +664,7 @@ proc reroute {net} {
 set touched_nets [lsort -unique $touched_nets]
 foreach net $touched_nets { reroute $net }
 puts "Patch: [llength $new_cells] cells, [llength $touched_nets] nets routed again"
-global_route -end_incremental -guide_file $build/6_1_patch.guide -allow_congestion
+global_route -end_incremental -guide_file $build/$patch_stage.guide -allow_congestion
 route_slew_nets $slew_nets $patch_slew_layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 # The router, run on a routed database, crashed while writing its wires
@@ -671,7 +686,7 @@ set_thread_count $route_threads
 # wires too, and the router starts again, up to five times.
 for {set round 1} {1} {incr round} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/6_1_patch_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $build/${patch_stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]
   set log [utl::teeStringEnd]
   puts $log
   if {!$failed} break
@@ -689,7 +704,7 @@ for {set round 1} {1} {incr round} {
 # markers stayed for 27 rounds between the rerouted net38592 and four
 # neighbours that kept their wires in the middle channel.
 for {set pass 1} {$pass <= $patch_marker_rounds} {incr pass} {
-  set markers [route_markers $build/6_1_patch_drc.rpt]
+  set markers [route_markers $build/${patch_stage}_drc.rpt]
   if {![llength $markers]} break
   set again {}
   foreach marker $markers {
@@ -705,7 +720,7 @@ for {set pass 1} {$pass <= $patch_marker_rounds} {incr pass} {
   if {![llength $again]} break
   foreach net $again { reroute $net }
   puts "Patch: [llength $markers] markers, [llength $again] of their nets routed again ([join [lmap net $again {$net getName}] {, }]), pass $pass"
-  detailed_route -output_drc $build/6_1_patch_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route -output_drc $build/${patch_stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
@@ -725,7 +740,7 @@ if {[llength $open]} {
 # Markers left: a full reroute on the incremental route's guides did not
 # clear them either (run 013: 480 after 30 rounds), so the stage reports
 # them for sign-off to judge.
-set file [open $build/6_1_patch_drc.rpt]
+set file [open $build/${patch_stage}_drc.rpt]
 set markers [llength [regexp -all -inline {violation type} [read $file]]]
 close $file
 puts "Patch: $markers router markers after routing the touched nets"
@@ -737,9 +752,9 @@ filler_placement $fill_cells
 global_connect
 check_stage
 
-write_checkpoint 6_1_patch
-extract_copy $build/6_1_patch.odb $build/6_1_patch.spef
-report_stage 6_1_patch
+write_checkpoint $patch_stage
+extract_copy $build/$patch_stage.odb $build/$patch_stage.spef
+report_stage $patch_stage
 foreach pin [all_registers -clock_pins] {
   set slew [expr {$clock_patch_corner ne "" ? [corner_slew $pin $clock_patch_corner] : [get_property $pin slew_max]}]
   if {$slew > $clock_patch_slew} {

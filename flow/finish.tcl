@@ -23,8 +23,9 @@ proc marker_count {file} {
 if {[info exists ::env(FINISH_SOURCE)]} {
   set source $::env(FINISH_SOURCE)
 } else {
-  set source 6_1_patch
-  set patch_markers [marker_count $build/6_1_patch_drc.rpt]
+  set round [expr {[info exists ::env(PATCH_ROUND)] ? $::env(PATCH_ROUND) : 1}]
+  set source 6_${round}_patch
+  set patch_markers [marker_count $build/${source}_drc.rpt]
   set eco_markers [marker_count [expr {$eco_reroute ? "$build/6_eco_drc.rpt" : "$build/5_route_drc.rpt"}]]
   if {$patch_markers > $eco_markers} {
     utl::warn FLW 79 "the patch left $patch_markers router markers against the ECO's $eco_markers: finishing from the ECO's database"
