@@ -47,7 +47,7 @@ report_stage 6_${round}_before
 # over the tiles' flops too, which arrived 4.3 ps before sign-off's at FF
 # in run 026 (ing4_data[17] to tile_ing_data[2065], +2.4 ps at sign-off
 # and -1.9 ps flat).
-proc hold_misses {margin tile_margin input_margin input_cell_limit} {
+proc hold_misses {margin tile_margin tile_cell_limit input_margin input_cell_limit} {
   set misses {}
   set reach [expr {max($margin, $tile_margin, $input_margin)}]
   foreach path [find_timing_paths -path_delay min -slack_max $reach -group_path_count 5000 -endpoint_path_count 1] {
@@ -58,6 +58,7 @@ proc hold_misses {margin tile_margin input_margin input_cell_limit} {
     set iterm [sta::sta_to_db_pin $start]
     if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
       set limit $tile_margin
+      set cell_limit $tile_cell_limit
     } elseif {[$start is_top_level_port]} {
       set limit $input_margin
       set cell_limit $input_cell_limit
@@ -111,7 +112,11 @@ if {![info exists hold_patch_input_margin]} {
   set hold_patch_input_margin $hold_patch_margin
   set hold_patch_input_cell_limit $hold_patch_cell_limit
 }
-set misses [hold_misses $hold_patch_margin $hold_patch_tile_margin $hold_patch_input_margin $hold_patch_input_cell_limit]
+if {![info exists hold_patch_tile_cell_limit]} {
+  set hold_patch_tile_cell_limit $hold_patch_cell_limit
+}
+set misses [hold_misses $hold_patch_margin $hold_patch_tile_margin $hold_patch_tile_cell_limit \
+  $hold_patch_input_margin $hold_patch_input_cell_limit]
 set cell_limits {}
 foreach miss $misses {
   dict set cell_limits [lindex $miss 0] [lindex $miss 3]

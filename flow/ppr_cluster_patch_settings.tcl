@@ -34,8 +34,12 @@ set clock_patch_corner TT
 # endpoints at FF). The swaps keep their setup guard at SS.
 set hold_patch_margin 3
 # Paths from the tiles' registers read up to 7 ps worse in flat timing
-# than on the tile's view (run 018).
+# than on the tile's view (run 018), so they keep a larger margin and get
+# delay cells below 7 ps after swaps: run 027's first patch left
+# u_tile1/desc_data[2] to desc1_data[2] at 0.0 ps after two swaps, and
+# flat timing read -6.5 ps at FF.
 set hold_patch_tile_margin 8
+set hold_patch_tile_cell_limit 7
 # Paths from the input ports read 4.3 ps worse in flat timing than at
 # sign-off, whose port budgets count from another register (run 026), so
 # they keep a larger margin and get delay cells below 5 ps after swaps.
