@@ -469,6 +469,12 @@ proc split_slew_nets {nets master} {
 # (flow/eco_fixes.tcl).
 set slew_nets {}
 if {$patch_slew_nets && $patch_slew_split ne ""} {
+  # A limit below the kit's picks the nets close to it as well, since a
+  # routed patch moves slews by a few ps: run 027's second round, split at
+  # the kit's limit, left wire31865/A at 328 ps, under it before.
+  if {[info exists patch_slew_split_limit]} {
+    set_max_transition $patch_slew_split_limit [current_design]
+  }
   set split_nets [slew_violations]
   # The signal nets of two pins at the route's markers are split too, so
   # that both halves get guides of their own: run 027's 4 M6 shorts were

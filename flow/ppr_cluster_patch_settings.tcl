@@ -87,6 +87,8 @@ set patch_slew_nets 1
 # (run 027's patch: no guide on M6-M7 for tile_ing_data[798]). Each gets
 # a buffer at the middle of its wire instead (flow/eco_patch.tcl).
 set patch_slew_split BUFx12f_ASAP7_75t_L
+# slew (ps) from which a net is split, 20 ps under the kit's limit
+set patch_slew_split_limit 300
 # Off since run 026, whose layout needs neither: cutting the south
 # strip's strap ends back on a database floorplanned before the floorplan
 # did it (commit dd252a0), and taking out the supply via stacks at the
