@@ -11,12 +11,13 @@ cluster: interface*, and the design in *Header pre-parser cluster:
 specification*.
 
 Sign-off passes at both levels, but the design is not signed off while
-two of the project's own checks miss (see Open misses). The tile passed
-sign-off in run 014 (SIGNOFF PASS with 27 checks, and with 28 under the
-release bars) and again, with the same figures, in run 025. The cluster
-passed sign-off in run 026 (SIGNOFF PASS with 29 checks) on run 025's
-tile, with the descriptor strip's one-edge reset mend; its figures below
-are taken with that tile.
+one of the project's own checks, clock insertion, misses (see Open
+misses). The tile passed sign-off in run 014 (SIGNOFF PASS with 27
+checks, and with 28 under the release bars) and again, with the same
+figures, in run 025. The cluster passed sign-off in run 027 (SIGNOFF
+PASS with 29 checks) on run 025's tile, whose views limit the slew at
+every input since commit 8c8c753, and flat timing of both levels passes
+on it.
 Some figures below are still run 015's, run 018's or run 022's; each
 names its run.
 
@@ -599,6 +600,18 @@ last 0.75 um along one side, which the tile's abstract leaves free) on
 M1 to M6, and M7 for 0.45 um inside the configuration edge (since run
 018).
 
+M7 over a lower tile has no room for all of its upper tile's 521
+ingress bits beside the straps, so the router takes some hundreds of
+them up the channels between the lower tiles, or beside the die's east
+edge, on M3 or M5. Such a wire of about 150 um reached an upper tile's
+input hold cell with up to 789 ps of slew in run 026, against the kit's
+320 ps, and neither the top's repair nor sign-off saw it, since the
+tile's timing view had no slew limit on its inputs. The views give each
+input a ``max_transition`` of 320 ps (the kit's limit for the cells
+behind it) since commit 8c8c753, the flat timing script counts every
+pin over its limit, and the top's patch puts a buffer in the channel,
+halfway along each wire that comes out over 300 ps (run 027).
+
 .. list-table::
    :header-rows: 1
 
@@ -640,8 +653,8 @@ descriptors leave north on M5, and the west pins are on M4.
 Open misses
 -----------
 
-Sign-off passes at both levels. These are the misses of the project's
-own checks, each with its latest figure.
+Sign-off and flat timing pass at both levels. This is the miss of the
+project's own checks, with its latest figure.
 
 .. list-table::
    :header-rows: 1
@@ -649,30 +662,24 @@ own checks, each with its latest figure.
    * - check
      - figure
      - run
-   * - flat timing
-     - func setup -1.2 ps at SS on ``tile_rst_n[7]`` to
-       ``u_tile7/reset_n_port`` (met on the tile's view); func hold
-       -1.9 ps at FF on ingress inputs of ports 4 and 5, whose port
-       budgets count in the flat session from another reference
-       register than sign-off's; shift met
-     - 026, project's check
    * - clock insertion
-     - strip flop to its tile's port register up to 44.8 ps at SS,
-       38.1 ps at TT and 42.6 ps at FF (20); tile pin 253.1 ps, any flop
-       522.7 ps and skew over all flops (86.5 ps at SS) are met
-     - 026, project's check
+     - strip flop to its tile's port register up to 55.0 ps at SS,
+       52.0 ps at TT and 60.7 ps at FF (20); tile pin 268.7 ps, any flop
+       539.1 ps and skew over all flops (87.0 ps at SS) are met
+     - 027, project's check
 
-Run 026's sign-off passed every check, with setup +5.7 ps at SS and
-hold +2.2 ps at FF. Its detailed route ended with no marker, and its
-patch stage took delay buffers out of two late clock branches, swapped
-455 cells to slower flavours for hold, added 5 hold cells, one
-split-load buffer and one clock leaf copy, and routed its nets with no
-marker left.
+Run 027's sign-off passed every check, with setup +18.7 ps at SS and
+hold +3.1 ps at FF. Its detailed route ended with 4 M6 shorts, which
+the patch's first round cleared by splitting their nets; the two patch
+rounds added 34 and 21 cells (threshold swaps aside) and routed their
+nets with no marker left. Run 026 had passed sign-off too, with 419
+pins over the slew limit at the upper tiles' inputs that only flat
+timing shows (see Routing layers).
 
 Not checked
 -----------
 
-* Run 026's sign-off ran every check; the kit has no antenna rules, so
+* Run 027's sign-off ran every check; the kit has no antenna rules, so
   antenna had nothing to judge. Its DRC ran on 337 of the die's 1,682
   windows, sign-off's default sample.
 * LVS is only sign-off's own check, which extracts the GDS and compares
@@ -689,7 +696,7 @@ Not checked
 * Scan was checked by a shift simulation through every chain only. No
   test patterns, capture timing or fault coverage were produced.
 * The hand-off views of the cluster (abstract, timing models,
-  parasitics and constraints) were written from run 026's signed-off
-  database (``make handoff``) but not used at chip level.
+  parasitics and constraints) are written from the signed-off database
+  (``make handoff``) and were not used at chip level.
 * The rule that the MAC sends no start beat during a reset cannot be
   checked by the cluster's testbench, which models no MAC.

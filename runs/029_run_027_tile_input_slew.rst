@@ -126,12 +126,129 @@ marker (1,776, 41, 12, 1, 1, 0). Its timer read setup +18.6 ps and hold
 +0.2 ps once routed, and 2 nets still over the slew limit at SS
 (``wire31798/A`` 370.9 ps and ``u_tile1/ing_data[215]`` 328.9 ps).
 
-Sign-off
---------
+Sign-off of the first round
+---------------------------
 
-SIGNOFF_RESULT
+``signoff run signoff/ppr_cluster.toml --record -j 12`` on the first
+round (38 minutes, with the flat timing and clock-insertion scripts
+running beside it) gave SIGNOFF FAIL with 28 checks passed and only
+electrical failed:
 
-Not run
--------
+.. code-block:: text
 
-STILL_OPEN
+   FAIL  electrical   7 of 13 items passed, 85 s
+           fail slew/func/SS: 2 pins over; worst wire31798/A 0.3709 ns (at most 0.32),
+                u_tile1/ing_data[215] 0.3289 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed, 86 s
+
+Setup was +18.7 ps at SS and hold +0.15 ps at FF; routing, LVS, DRC,
+clocks, IR drop and power (239.6 mW, against run 026's 234.6 mW) passed.
+Sign-off now checks slew at the tiles' pins, which it could not before.
+Flat timing on the same netlists:
+
+======  ======  ===========  ==========  ===============
+mode    corner  setup        hold        slew violations
+======  ======  ===========  ==========  ===============
+func    SS      +5.7 ps      +7.6 ps     2
+func    FF      +155.4 ps    -6.5 ps     1
+shift   SS      +5602.4 ps   +24.7 ps    2
+shift   FF      +5736.3 ps   +0.4 ps     1
+======  ======  ===========  ==========  ===============
+
+So the flat setup miss of run 026 is gone, and 417 of its 419 slew
+violations. The hold miss at FF moved from the ingress inputs to paths
+from ``u_tile1``'s descriptor registers to the north strip
+(``u_tile1/desc_data[2]`` to ``desc1_data[2]``, -6.5 ps), which the
+patch's threshold swaps had taken to 0.0 ps on the tile's view but not
+to the 7 ps that flat timing reads worse on such paths. Clock
+insertion: strip flop to its tile's port register up to 55.0 ps at SS,
+52.0 ps at TT and 60.7 ps at FF (run 026: 44.8, 38.1 and 42.6), tile
+pin 268.7 ps at SS (at most 270), any flop 539.1 ps and skew 87.0 ps
+met.
+
+The second round
+----------------
+
+A second patch round on the first one's routed database (``make``'s
+stage 6_2_patch, commit 3ae802c on) splits what the first round's
+route left over the limit, each buffer driving the load farthest from
+its driver, and since commit 196934d gives paths from the tiles'
+registers delay cells below 7 ps after the swaps. Its first run
+(commit 196934d) took one swap, 7 delay cells (HB1xp67, from about
+3 ps to 12 ps on the tile's view) and 2 splits, and routed 159 nets
+again with no marker; its timer then read setup +18.7 ps and hold
++3.1 ps, but ``wire31865/A`` at 328.3 ps, which had been under the
+limit. From commit 4c92ced the split starts at 300 ps.
+
+Its second run (commit 4c92ced) took one swap, 7 delay cells and 14
+splits, routed 217 nets again (1,162, 4, 3, 2, 2, 0 markers) and read
+setup +18.7 ps, hold +3.1 ps and one net at 306.8 ps, under the kit's
+limit. The finish took its database.
+
+Sign-off of the second round
+----------------------------
+
+``signoff run signoff/ppr_cluster.toml --record -j 12`` (about 26
+minutes) gave **SIGNOFF PASS** with 29 checks:
+
+==============  ==========================================================
+check           figure
+==============  ==========================================================
+slack           setup +18.7 ps at SS (``config_rst_n`` to
+                ``u_cfg_stage_tile7.request_valid_out``), hold +3.1 ps at
+                FF (``tile_ing_data[1076]`` to ``tile_ing_data[517]``, a
+                scan path), both modes
+clocks          clock-pin slew 43.0 ps at TT (at most 60), port skew
+                24.8 ps at SS (at most 41.7)
+electrical      no pin over; worst slew 306.8 ps at SS at
+                ``u_tile3/ing_data[139]`` (at most 320)
+routing, lvs    no marker, open or short
+drc             no marker outside the stock classes, in 337 of 1,682
+                windows
+ir              VDD 1.543%, VSS 1.684% (at most 1.8%)
+power           239.6 mW at TT on the workload (run 026: 234.6 mW)
+mutants         30 of 30 and 20 of 20 caught
+==============  ==========================================================
+
+Own checks on run 027
+---------------------
+
+On sign-off's netlists and parasitics of both levels:
+
+==================  =====================================================
+check               result
+==================  =====================================================
+flat timing         PASS in both modes at SS and FF: func setup +5.7 ps
+                    at SS, hold +0.04 ps at FF (``u_tile3/cfg_rsp_rdata[18]``
+                    to ``reply_mid_data[114]``), shift hold +0.4 ps at FF;
+                    no pin over its slew limit
+clock insertion     FAIL: strip flop to its tile's port register up to
+                    55.0 ps at SS, 52.0 ps at TT, 60.7 ps at FF (20);
+                    tile pin 268.7 ps at SS (270), any flop 539.1 ps,
+                    skew over all flops 87.0 ps at SS
+scan shift          PASS: 16 chains, 84,121 flops, 5,387 cycles
+reset simulation    PASS on the RTL, the tile's netlist and the top's
+SLVT share          5.24% (22,955 of 437,693 cells)
+==================  =====================================================
+
+The strip-to-port-register offset grew by 10 to 18 ps against run 026,
+with the same clock tree scripts; the cause of the growth was not
+analysed. It stays the one miss (signoff/pending).
+
+Not run, and left open
+----------------------
+
+* ``make`` reached the ECO and the first patch round only with ``-o``:
+  the commits after them changed the patch settings, which the ECO
+  reads, and flow/eco_patch.tcl, whose later rule (a split buffer
+  drives the farthest load) would split ``net40164`` differently in the
+  first round. A plain ``make`` from a clean checkout runs both again
+  and need not give this database. The floorplan's log in build/ is
+  from a stopped start (commit 0a83811); its database is the one of
+  commit 8c8c753.
+* The tile's stages were not run again; its database and sign-off are
+  run 025's, and only its views were written again (the added limits).
+* The per-instance IR table and the layout picture were not redrawn
+  from run 027 before this record; the README says which run each
+  figure comes from.
+* Release 1.0 (``signoff run --release``) was not attempted.

@@ -167,3 +167,9 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 027,4513950,ppr_cluster,patch,24,,,,,,,,,"RSZ-3017: the slew split could not buffer tile_ing_data[798], a crossing held from repair; the first split had put net33352's buffer at the far end of its channel run; stopped"
 027,5cb4778,ppr_cluster,patch,24,,,,,,,,,"91 swaps, 2 delay cells, 8 setup cells, 20 slew splits; DPL-0036: the split of net33348, which runs on M7 over u_tile6, put its buffer 43 um inside the tile, out of the legalizer's reach; stopped"
 027,d7f60ae,ppr_cluster,patch,24,,,,,4,,,,"91 swaps, 2 delay cells, 8 setup cells, 20 slew splits, 338 nets routed again; the route's 4 M6 shorts (three ingress bits of u_tile7, jogging between M7 tracks inside u_tile6 and at its east edge) stayed through two passes of routing their nets again on the old guides; stopped in the second pass"
+027,7194be1,ppr_cluster,patch,24,18.6,0.0,0.2,,0,,,,"first round, run by hand in a scratch folder: 91 swaps, 2 delay cells, 8 setup cells, 1 clock leaf copy, 23 slew and marker splits; 341 nets routed again (1776 41 12 1 1 0); 2 nets still over the slew limit"
+027,7194be1,ppr_cluster,sign-off,24,18.7,0.0,0.2,,0,,5610,,"SIGNOFF FAIL, 28 passed: electrical, wire31798/A 370.9 ps and u_tile1/ing_data[215] 328.9 ps at SS (at most 320); 239.6 mW; flat timing: 2 slew violations, hold -6.5 ps at FF (u_tile1/desc_data[2] to desc1_data[2]); clock insertion strip to port register 55.0 ps"
+027,3ae802c,ppr_cluster,patch round 2,24,,,,,,,,,"stopped in its route to add delay cells for paths from the tiles' registers"
+027,196934d,ppr_cluster,patch round 2,24,18.7,0.0,3.1,,0,,,,"1 swap, 7 delay cells, 2 splits; 159 nets routed again (176 5 2 1 1 0); wire31865/A 328.3 ps, under the limit before; finish stopped"
+027,4c92ced,ppr_cluster,patch round 2,24,18.7,0.0,3.1,,0,,,,"splits from 300 ps: 1 swap, 7 delay cells, 14 splits; 217 nets routed again (1162 4 3 2 2 0); one net at 306.8 ps (u_tile3/ing_data[139]), under the kit's 320 ps"
+027,4c92ced,ppr_cluster,sign-off,24,18.7,0.0,3.1,,0,,5614,,"SIGNOFF PASS: 29 checks (-j 12, 26 minutes); worst slew 306.8 ps at u_tile3/ing_data[139]; clock slew 43.0 ps at TT; IR VDD 1.543% VSS 1.684%; 239.6 mW; flat timing passes (no slew violation); clock insertion strip to port register 55.0 ps at SS, 60.7 ps at FF"

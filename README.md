@@ -22,9 +22,10 @@ units, router markers and congestion maps).
 
 ## Status
 
-Sign-off (`signoff run`) passes at both levels, but the design is not
-signed off while two of the project's own checks miss (below), and
-release 1.0 has not been made.
+Sign-off (`signoff run`) passes at both levels and flat timing of both
+levels passes, but the design is not signed off while one of the
+project's own checks, clock insertion, misses (below), and release 1.0
+has not been made.
 
 * Tile (`ppr_tile`): SIGNOFF PASS with 27 checks on run 025's database,
   which `make` built from a clean checkout of commit 5c5e242 on a new
@@ -32,37 +33,34 @@ release 1.0 has not been made.
   SS, hold +1.6 ps at FF, clock slew 58.8 ps at TT against 60, no router
   or DRC marker, 23.76 mW, static drop 0.537% on VDD and 0.503% on VSS).
   `signoff run --release` gave SIGNOFF PASS with 28 checks on run 014's
-  database. Since commit 2d9f295 the tile's stages have other keys
+  database. Since commit 8c8c753 its timing views give every input a
+  slew limit of 320 ps (the lines that changed); its database is run
+  025's. Since commit 2d9f295 the tile's stages have other keys
   (flow/load.tcl changed; results unchanged), so a plain `make` builds
   it again.
-* Cluster (`ppr_cluster`): SIGNOFF PASS with 29 checks on run 026's
-  database (record runs/028_run_026_routed_and_patched.rst), on run
-  025's tile views. Its floorplan to global route are from the flow of
-  commit 2d9f295, its detailed route and ECO from commit 506a29e (the
-  same route scripts), and its patch and finish from commit 349f1e4
-  (commit 8c05177's patch gave the same DEF, netlist and parasitics,
-  and passed with 29 checks; the rerun at commit 349f1e4 passed again
-  with every figure equal).
-  The RTL is the one frozen at commit 02eba5b with five changes in the
-  top since the first freeze, the last the descriptor strip's reset,
-  held one edge longer so that a reset sampled low at one edge lets no
-  descriptor from before it out (see doc/spec.rst, RTL freeze). Setup
-  +5.7 ps at SS, hold +2.2 ps at FF, in both modes; the detailed route
-  ended with no marker, and routing, LVS, DRC (in 337 of the die's 1,682
-  windows), clocks (clock-pin slew 45.9 ps at TT, port skew 23.0 ps
-  against 41.7), electrical (worst slew 317.1 ps against 320 at SS),
-  static IR drop (VDD 1.563%, VSS 1.624%, at most 1.8%) and power
-  (234.6 mW) pass.
-* The patch that closed it: the routed south strip ran late against
-  the tiles' port registers, most at its centre (ports 4 and 5), and 865
-  endpoints missed hold at FF. Since commit aa9cc81 the patch takes
-  delay buffers out of late clock branches before it counts hold
-  misses, counts its limit after the threshold swaps, and repairs setup
-  with the resizer; since commit 53c31ba it reads the constraints again
-  after the clock changes, so that the port budgets count from sign-off's
-  reference register; since commit 8c05177 its hold margin is 3 ps. The
-  two runs before the last failed sign-off by 0.13 ps of setup and by
-  1.35 ps of hold.
+* Cluster (`ppr_cluster`): SIGNOFF PASS with 29 checks on run 027's
+  database (record runs/029_run_027_tile_input_slew.rst), on run 025's
+  tile with the views of commit 8c8c753. Setup +18.7 ps at SS, hold
+  +3.1 ps at FF, in both modes; routing, LVS, DRC (in 337 of the die's
+  1,682 windows), clocks (clock-pin slew 43.0 ps at TT, port skew
+  24.8 ps against 41.7), electrical (worst slew 306.8 ps at SS against
+  320, now at the tiles' pins too), static IR drop (VDD 1.543%, VSS
+  1.684%, at most 1.8%) and power (239.6 mW) pass. Its floorplan to
+  detailed route ran at commit 8c8c753, its ECO at commit 4513950, the
+  patch's first round by hand in a scratch folder at commit 7194be1 with
+  the flow's own command, and the second round and the finish at commit
+  4c92ced. `make` later reached the ECO and the first round only with
+  `-o`, since commits after them changed files that those stages read
+  (the patch settings, and flow/eco_patch.tcl, whose later change also
+  moves the split of a net of several loads), so a plain `make` from a
+  clean checkout builds them again and need not give the same database.
+* Run 026, the cluster before it, also passed sign-off (29 checks), but
+  its flat timing failed: 419 pins over the slew limit at SS, up to
+  789 ps, all at the upper tiles' input cells behind ingress wires that
+  climb the channels between the lower tiles on M3 or M5, where neither
+  the flow nor sign-off looked, since the tile's views had no slew limit
+  on their inputs. Run 027 buffers those wires (repair at global route,
+  and splits in the patch's two rounds), and its flat timing passes.
 * Function and logic: the testbench passes its 12 runs, one of which
   (`+test=reset`) has six resets sampled low at one edge under full
   traffic and fails on the RTL before the descriptor strip's change; the
@@ -70,37 +68,34 @@ release 1.0 has not been made.
   mutants are all caught (30 of 30 and 20 of 20). One tile mutant
   survives by design of the bench's length (a counter's bit 31,
   doc/spec.rst, Verification).
-* Own checks on run 026 with run 025's tile: the gate-level scan shift
-  (16 chains, 84,121 flops) and the four-state reset simulation (RTL,
-  the tile's netlist and the top's) pass, and the SLVT share is 5.27%
-  (22,962 of 435,824 cells), and the static drop per instance at 1.25
-  times peak meets 3% (worst u_tile6 on VSS, 2.03%; doc/ir_instances.rst).
-  Two misses stand, each in `signoff/pending`:
-  * flat timing of both levels: setup -1.2 ps at SS on one path into
-    a tile (`tile_rst_n[7]` to `u_tile7/reset_n_port`, which the tile's
-    view reads met), and hold -1.9 ps at FF on ingress inputs of ports
-    4 and 5, where the flat session's port budgets count from another
-    reference register than sign-off's; shift mode passes;
-  * clock insertion: strip flops run up to 44.8 ps (SS), 38.1 ps (TT)
-    and 42.6 ps (FF) away from their tiles' port registers, against 20;
-    tile pin 253.1 ps (at most 270), any flop 522.7 ps (at most 595)
-    and skew over all flops 86.5, 80.9 and 79.9 ps at SS, TT and FF (at
-    most 100) are met.
+* Own checks on run 027 with run 025's tile: flat timing of both levels
+  passes in both modes at SS and FF (setup +5.7 ps at SS inside the
+  tiles, hold +0.04 ps at FF on `u_tile3/cfg_rsp_rdata[18]` to
+  `reply_mid_data[114]`, no pin over its slew limit), the
+  gate-level scan shift (16 chains, 84,121 flops) and the four-state
+  reset simulation (RTL, the tile's netlist and the top's) pass, and the
+  SLVT share is 5.24% (22,955 of 437,693 cells). The static drop per
+  instance at 1.25 times peak is in doc/ir_instances.rst (`make ir-table
+  RUN=027`). One miss stands, in `signoff/pending`:
+  * clock insertion: strip flops run up to 55.0 ps (SS), 52.0 ps (TT)
+    and 60.7 ps (FF) away from their tiles' port registers, against 20
+    (run 026: 44.8, 38.1 and 42.6); tile pin 268.7 ps (at most 270), any
+    flop 539.1 ps (at most 595) and skew over all flops 87.0, 80.5 and
+    79.4 ps at SS, TT and FF (at most 100) are met. Closing it needs the
+    strips' and the tiles' port-register trees changed together (run
+    record 026).
 * Hand-off: `make handoff` writes both levels' views and fails unless
-  the tile's views are those that the cluster's sign-off read. With run
-  026's sign-off record it wrote both levels' views in 3.6 minutes, and
-  the manifest names that record's verdict (PASS).
-* Patch pieces that run 026's layout does not need are out of the
-  top's build since commit 349f1e4, and their procedures stay in
+  the tile's views are those that the cluster's sign-off read.
+* The picture above and doc/images are from run 026's layout and
+  earlier runs. Run 027 keeps the floorplan; its repair at global route
+  buffers 420 nets, and its patch rounds add 34 and 21 cells.
+* Patch pieces that neither run 026's nor run 027's layout needs stay
+  out of the top's build since commit 349f1e4, with their procedures in
   flow/eco_fixes.tcl: cutting the south strip's strap ends back to
   their last via (the floorplan does it since commit dd252a0), taking
   out supply via stacks at the detailed route's markers, and named wire
-  edits. All three ran on run 023's ECO database from commit 1b82791
-  (run 023's edit of u_ingress5.out_valid's M6 jog among them) and
-  found nothing on run 026's at commit 8c05177. The finish stage still
-  narrows M5 pads for databases floorplanned before the floorplan did
-  it (none on run 026), since a change to flow/finish.tcl would re-key
-  the tile's final stage.
+  edits. The finish stage still narrows M5 pads for databases
+  floorplanned before the floorplan did it (none on runs 026 and 027).
 
 ## Targets and results
 
@@ -112,35 +107,38 @@ figures from commit a071bde through global route and commit a285f01
 from detailed routing on, the run-023 figures from commit a285f01
 (both on their ECO databases, without the patch), the run-024
 figures (the tile) from commit dd252a0, the run-025 figures (the
-tile) from commit 5c5e242, and the run-026 figures (the top) from
+tile) from commit 5c5e242, the run-026 figures (the top) from
 commit 2d9f295 through global route, commit 506a29e for the detailed
-route and ECO, and commit 349f1e4 for the patch and finish.
+route and ECO, and commit 349f1e4 for the patch and finish, and the
+run-027 figures (the top) from commit 8c8c753 through detailed route,
+commit 4513950 for the ECO, commit 7194be1 for the patch's first round
+and commit 4c92ced for its second round and the finish.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, tile | 833 ps | met: setup +5.7 ps at sign-off (run 014: +5.5 ps) | 024, 025 sign-off |
 | hold, tile, at FF | 8 ps uncertainty | met: +1.6 ps | 024, 025 sign-off |
-| core clock, cluster | 833 ps | met: setup +5.7 ps at SS, hold +2.2 ps at FF, both modes (run 023: hold -2.5 ps at FF) | 026 sign-off |
-| flat timing, both levels | 833 ps | func: setup -1.2 ps at SS on one reset path into u_tile7, +140.2 ps at FF; hold +8.7 ps at SS, -1.9 ps at FF on ingress inputs (flat port budgets); shift: met (hold +23.5 ps at SS, +2.2 ps at FF) | 026, make flat-timing |
+| core clock, cluster | 833 ps | met: setup +18.7 ps at SS, hold +3.1 ps at FF, both modes (run 026: +5.7 ps and +2.2 ps) | 027 sign-off |
+| flat timing, both levels | 833 ps, and the kit's slew limit at every pin | met: func setup +5.7 ps at SS, +155.6 ps at FF, hold +7.2 ps at SS, +0.04 ps at FF; shift met (hold +24.7 ps at SS, +0.4 ps at FF); no pin over its slew limit (run 026: setup -1.2 ps, hold -1.9 ps, 419 pins over at SS, up to 789 ps) | 027, make flat-timing |
 | throughput | 2.0 cycles per descriptor | 2.000 | bench, test=workload |
 | tile latency | 10 cycles | 9 cycles (asserted in every run) | bench |
 | tile cells | about 25,000 planned, at most 50,000 | 37,370 logic cells in sign-off's count (buffers and ties aside), 37,432 synthesized; 50,611 placed with buffers, taps and the tree | 014 sign-off |
-| top's own cells | about 14,000 planned, at most 28,000 | 17,174 synthesized, 16,773 in sign-off's count (buffers and ties aside), 30,940 placed with buffers, the tree and repair at global route | 026 sign-off |
+| top's own cells | about 14,000 planned, at most 28,000 | 17,174 synthesized, 16,773 in sign-off's count (buffers and ties aside), 32,766 placed with buffers, the tree and repair at global route | 027 sign-off |
 | tile utilization | 52% | 54.6% (8,232 um2 of cells at the side of 125.376 um; the placement repairs on a 1.5 times wire estimate now) | 014 sign-off |
 | cluster outline | from the tile side | 572.51 x 287.82 um, routed; proposed for the limits | 011 |
 | insertion, tile pin to flop | 290 ps planned | 256.8 ps at SS | 014 sign-off |
-| insertion and skew across both levels | 595 ps, skew 100 ps | cluster pin to tile pin 253.1 ps (met, limit 270), to any flop 522.7 ps (met), skew over all flops 86.5 ps at SS, 80.9 ps at TT, 79.9 ps at FF (met), strip flop to its tile's port register up to 44.8 ps at SS and 42.6 ps at FF (limit 20 ps) | 026, make clock-insertion |
-| skew | 100 ps | tile 54.7 ps (014); top: its port registers within 23.0 ps of their mean at SS (sign-off's limit 41.7 ps) | 014, 026 sign-off |
-| clock-pin slew at TT | 60 ps | tile 58.8 ps (met, run 024); top 45.9 ps (met; run 023: 68.2 ps) | 024, 026 sign-off |
-| Vt mix | SLVT at most 25% | 5.27% of cells (22,962 of 435,824 at both levels) | 026, make slvt-share |
+| insertion and skew across both levels | 595 ps, skew 100 ps | cluster pin to tile pin 268.7 ps (met, limit 270), to any flop 539.1 ps (met), skew over all flops 87.0 ps at SS, 80.5 ps at TT, 79.4 ps at FF (met), strip flop to its tile's port register up to 55.0 ps at SS, 52.0 ps at TT and 60.7 ps at FF (limit 20 ps; run 026: 44.8 ps at SS) | 027, make clock-insertion |
+| skew | 100 ps | tile 54.7 ps (014); top: its port registers within 24.8 ps of their mean at SS (sign-off's limit 41.7 ps) | 014, 027 sign-off |
+| clock-pin slew at TT | 60 ps | tile 58.8 ps (met, run 024); top 43.0 ps (met; run 023: 68.2 ps) | 024, 027 sign-off |
+| Vt mix | SLVT at most 25% | 5.24% of cells (22,955 of 437,693 at both levels) | 027, make slvt-share |
 | static IR drop, tile | 0.6% of the 2.4% | 0.537% (VDD) at 23.76 mW | 024 sign-off |
-| static IR drop, top | 1.8% of the 2.4% | met: 1.563% on VDD, 1.624% on VSS, with every tile drawing 23.76 mW (run 023: 1.68% and 1.7991%) | 026 sign-off |
+| static IR drop, top | 1.8% of the 2.4% | met: 1.543% on VDD, 1.684% on VSS, with every tile drawing 23.76 mW (run 026: 1.563% and 1.624%) | 027 sign-off |
 | static IR drop per instance | 3% at 1.25 x peak | met: worst u_tile6 VSS 2.03% (14.21 mV at 1.25 times) | 026, make ir-table |
 | tile power at TT, workload | about 22 mW | 23.76 mW | 024 sign-off |
 | DRC, tile | no class beyond a stock block's | passes; no router marker, no short | 024 sign-off |
-| DRC, cluster | no class beyond a stock block's | met: no marker outside the stock classes in sign-off's sample of 337 of 1,682 windows; no router marker; LVS passes | 026 sign-off |
-| global-route overflow, cluster | none | met: none (runs 018, 020 to 026; run 019: 5) | 018 to 026 |
-| mutants | at least 85% caught | tile passes, one survivor (a counter's bit 31) in run 014's draw; cluster 30 of 30 and 20 of 20 | 014, 026 sign-off |
+| DRC, cluster | no class beyond a stock block's | met: no marker outside the stock classes in sign-off's sample of 337 of 1,682 windows; no router marker; LVS passes | 027 sign-off |
+| global-route overflow, cluster | none | runs 018, 020 to 026: none; run 027: 2 in the first pass, before repair (run 019: 5) | 018 to 027 |
+| mutants | at least 85% caught | tile passes, one survivor (a counter's bit 31) in run 014's draw; cluster 30 of 30 and 20 of 20 | 014, 027 sign-off |
 | coverage | 90% lines and branches | tile 99.5% lines, 99.2% branches | 014 sign-off |
 
 ## Layout of the repository
