@@ -586,6 +586,9 @@ typical 0.7 V.
 
 Every instance is within the limit on both rails. The worst is
 ``u_tile6`` on VSS, in the south-east corner (2.03%; run 023: 2.04%).
+On run 027's drop map (top 1.543% on VDD and 1.684% on VSS) the same
+analysis gives 2.14% at worst, again ``u_tile6`` on VSS; its table is
+in *Per-instance IR drop*.
 
 Routing layers
 --------------

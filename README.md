@@ -74,9 +74,9 @@ has not been made.
   `reply_mid_data[114]`, no pin over its slew limit), the
   gate-level scan shift (16 chains, 84,121 flops) and the four-state
   reset simulation (RTL, the tile's netlist and the top's) pass, and the
-  SLVT share is 5.24% (22,955 of 437,693 cells). The static drop per
-  instance at 1.25 times peak is in doc/ir_instances.rst (`make ir-table
-  RUN=027`). One miss stands, in `signoff/pending`:
+  SLVT share is 5.24% (22,955 of 437,693 cells), and the static drop
+  per instance at 1.25 times peak meets 3% (worst u_tile6 on VSS, 2.14%;
+  doc/ir_instances.rst). One miss stands, in `signoff/pending`:
   * clock insertion: strip flops run up to 55.0 ps (SS), 52.0 ps (TT)
     and 60.7 ps (FF) away from their tiles' port registers, against 20
     (run 026: 44.8, 38.1 and 42.6); tile pin 268.7 ps (at most 270), any
@@ -86,8 +86,8 @@ has not been made.
     record 026).
 * Hand-off: `make handoff` writes both levels' views and fails unless
   the tile's views are those that the cluster's sign-off read.
-* The picture above and doc/images are from run 026's layout and
-  earlier runs. Run 027 keeps the floorplan; its repair at global route
+* The layout picture above and doc/images are from run 026's layout
+  and earlier runs, apart from the drop map (run 027). Run 027 keeps the floorplan; its repair at global route
   buffers 420 nets, and its patch rounds add 34 and 21 cells.
 * Patch pieces that neither run 026's nor run 027's layout needs stay
   out of the top's build since commit 349f1e4, with their procedures in
@@ -133,7 +133,7 @@ and commit 4c92ced for its second round and the finish.
 | Vt mix | SLVT at most 25% | 5.24% of cells (22,955 of 437,693 at both levels) | 027, make slvt-share |
 | static IR drop, tile | 0.6% of the 2.4% | 0.537% (VDD) at 23.76 mW | 024 sign-off |
 | static IR drop, top | 1.8% of the 2.4% | met: 1.543% on VDD, 1.684% on VSS, with every tile drawing 23.76 mW (run 026: 1.563% and 1.624%) | 027 sign-off |
-| static IR drop per instance | 3% at 1.25 x peak | met: worst u_tile6 VSS 2.03% (14.21 mV at 1.25 times) | 026, make ir-table |
+| static IR drop per instance | 3% at 1.25 x peak | met: worst u_tile6 VSS 2.14% (run 026: 2.03%) | 027, make ir-table |
 | tile power at TT, workload | about 22 mW | 23.76 mW | 024 sign-off |
 | DRC, tile | no class beyond a stock block's | passes; no router marker, no short | 024 sign-off |
 | DRC, cluster | no class beyond a stock block's | met: no marker outside the stock classes in sign-off's sample of 337 of 1,682 windows; no router marker; LVS passes | 027 sign-off |
