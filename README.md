@@ -85,7 +85,9 @@ has not been made.
     strips' and the tiles' port-register trees changed together (run
     record 026).
 * Hand-off: `make handoff` writes both levels' views and fails unless
-  the tile's views are those that the cluster's sign-off read.
+  the tile's views are those that the cluster's sign-off read. With run
+  027's sign-off record it wrote both levels' views, and the manifest
+  names that record's verdict (PASS).
 * The layout picture above and doc/images are from run 026's layout
   and earlier runs, apart from the drop map (run 027). Run 027 keeps the floorplan; its repair at global route
   buffers 420 nets, and its patch rounds add 34 and 21 cells.
