@@ -248,7 +248,7 @@ Not run, and left open
   commit 8c8c753.
 * The tile's stages were not run again; its database and sign-off are
   run 025's, and only its views were written again (the added limits).
-* The layout picture was not redrawn from run 027; the README says
-  which run each picture comes from. The per-instance drop (``make
-  ir-table RUN=027``) meets 3%, worst u_tile6 on VSS at 2.14%.
+* The routed picture (doc/images/ppr_cluster_routed.png) and the drop
+  map are redrawn from run 027. The per-instance drop (``make ir-table
+  RUN=027``) meets 3%, worst u_tile6 on VSS at 2.14%.
 * Release 1.0 (``signoff run --release``) was not attempted.

@@ -88,8 +88,9 @@ has not been made.
   the tile's views are those that the cluster's sign-off read. With run
   027's sign-off record it wrote both levels' views, and the manifest
   names that record's verdict (PASS).
-* The layout picture above and doc/images are from run 026's layout
-  and earlier runs, apart from the drop map (run 027). Run 027 keeps the floorplan; its repair at global route
+* The picture above is run 015's; in doc/images the routed top and the
+  drop map are run 027's, the others from earlier runs (each named
+  there). Run 027 keeps the floorplan; its repair at global route
   buffers 420 nets, and its patch rounds add 34 and 21 cells.
 * Patch pieces that neither run 026's nor run 027's layout needs stay
   out of the top's build since commit 349f1e4, with their procedures in
