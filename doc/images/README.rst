@@ -130,4 +130,4 @@ Drop map
        cell pin in each 2-pixel square, with the tile outlines and the
        feed points under the bumps, drawn by scripts/ir_picture.py
        (``make ir-table``), with every tile drawing its 23.76 mW.
-     - sign-off's ir folder of run 026
+     - sign-off's ir folder of run 027
