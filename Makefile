@@ -56,7 +56,7 @@ endef
 ppr_tile-synth: $(BUILD)/ppr_tile/1_synth.v
 ppr_tile-floorplan: $(BUILD)/ppr_tile/2_floorplan.odb
 ppr_tile-place: $(BUILD)/ppr_tile/3_place.odb
-ppr_tile-views: $(TILE_VIEWS)
+ppr_tile-views: $(TILE_VIEWS) $(TILE_PORT_CLOCK)
 
 $(BUILD)/ppr_tile/1_synth.md5: $(TILE_RTL) designs/ppr_tile.json FORCE
 	$(call inputs,ppr_tile,flow/synth.tcl,$(BUILD)/ppr_tile/1_synth.v)
@@ -95,6 +95,17 @@ $(eval $(call tile_view,SS,$(BUILD)/ppr_tile/ppr_tile.lef $(BUILD)/ppr_tile/ppr_
 $(eval $(call tile_view,TT,$(BUILD)/ppr_tile/ppr_tile_TT.lib))
 $(eval $(call tile_view,FF,$(BUILD)/ppr_tile/ppr_tile_FF.lib))
 $(BUILD)/ppr_tile/final.odb: $(BUILD)/ppr_tile/final.gds
+
+# The tile's port registers: how much earlier than its latest flop each
+# ingress and descriptor port's register is clocked, at SS, for the top's
+# clock tree (flow/port_clock.tcl). It reads the routed tile and the SS
+# view's parasitics.
+TILE_PORT_CLOCK := $(BUILD)/ppr_tile/ppr_tile_port_clock_SS.txt
+$(BUILD)/ppr_tile/port_clock_SS.md5: $(BUILD)/ppr_tile/final.odb $(BUILD)/ppr_tile/ppr_tile_SS.lib FORCE
+	$(call inputs,ppr_tile,flow/port_clock.tcl constraints/ppr_tile.sdc,$(TILE_PORT_CLOCK))
+$(TILE_PORT_CLOCK): $(BUILD)/ppr_tile/port_clock_SS.md5
+	CORNER=SS $(call openroad,ppr_tile,flow/port_clock.tcl,$(@D)/port_clock_SS.log)
+	$(built)
 
 # cluster
 ppr_cluster-synth: $(BUILD)/ppr_cluster/1_synth.v
@@ -207,6 +218,9 @@ KIT_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121
 $(eval $(call back_end,ppr_tile,,,))
 $(eval $(call back_end,ppr_cluster,$(TILE_VIEWS),$(BUILD)/ppr_tile/ppr_tile.lef,$(BUILD)/ppr_tile/final.gds))
 $(BUILD)/ppr_cluster/final.md5: $(BUILD)/ppr_tile/final.gds
+# The stages that balance the top's strip flops to the tile's port
+# registers (flow/clock_branches.tcl) read the tile's port clock table.
+$(addprefix $(BUILD)/ppr_cluster/,4_cts.md5 5_1_global_route.md5 6_eco.md5 6_1_patch.md5 6_2_patch.md5): $(TILE_PORT_CLOCK)
 
 # floorplan check, and its demonstration on a bad input. The cluster's
 # check can't run before the cluster is placed, and then fails; CI, which

@@ -5,6 +5,34 @@
 # of its sinks and a tree of its own, and the branches are then balanced
 # by delay buffers ahead of their roots.
 
+# Strip flops against the tile port registers. The specification's clock
+# tree section balances each strip flop to the tile port register that it
+# talks to, within 20 ps at every corner. The tile's own tree clocks those
+# registers up to 35 ps apart at SS (its ingress registers 0 to 34.8 ps
+# ahead of its latest flop, its descriptor registers about 49 ps ahead),
+# and the tile pins arrive up to 24 ps apart at FF, so one branch per
+# strip, balanced to the tiles' latest flop, missed by up to 60.7 ps
+# (run 027). Each strip flop therefore joins a branch of its tile and
+# kind (ingress or descriptor) and of its register's lead on the tile's
+# latest flop, in bins of clock_strip_bin ps, from the tile's table
+# (flow/port_clock.tcl). A bin is balanced to its tile's clock pin plus
+# the tile's insertion less the bin's lead. Leads past
+# clock_strip_lead_limit count as that limit, so that the descriptor flops
+# stay within sign-off's port-register window (5% of the period, 41.7
+# ps, from the mean of all port registers) at the tile whose pin runs
+# earliest. Each tile's strip branches hang on the spine beside that
+# tile's own tap, so that the trunk and spine are common to the strip
+# flop and its tile register, and the two paths differ only beyond the
+# tap (run 024: a strip path from the trunk scaled 1.50 from SS to FF,
+# the tile's 1.40). The bins are balanced a few ps early (clock_strip_aim)
+# until the ECO, whose threshold swaps can only slow a branch, trims them
+# to within clock_strip_tolerance of their targets on the routed wires.
+set ::clock_strip_bin 10.0
+set ::clock_strip_lead_limit 45.0
+set ::clock_strip_aim 5.0
+set ::clock_strip_tolerance 3.0
+set ::clock_strip_chain 6
+
 # A channel's flops join the nearest vertical channel (0 at the west
 # strip's edge), so that no tree node lies over a tile.
 # A tile's clock pin faces the side channel k (0 at the west strip's edge,
@@ -54,13 +82,40 @@ proc split_clock_branches {root_master} {
   # the channels (two chain ends and the unit's reset flop) keep their
   # channel's branch.
   set ::clock_port_registers [port_path_registers {cfg_* scan_out*}]
+  set pairs [strip_pairs]
+  set leads [read_port_leads]
+  set kind_leads {}
+  foreach {kind pattern} {ingress ing_* descriptor desc_*} {
+    set values [dict values [dict filter $leads key $pattern]]
+    if {![llength $values]} {
+      utl::error FLW 106 "the tile's port clock table has no $kind port"
+    }
+    dict set kind_leads $kind [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
   set sinks {}
+  set strip_sinks {}
+  set tile_channel {}
   set ::clock_branch_sinks {}
   foreach iterm [$clock getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] found pin_x pin_y
-    dict lappend sinks [clock_branch_of $inst $west_limit $lower $upper $pitch $pin_x] $iterm
+    set branch [clock_branch_of $inst $west_limit $lower $upper $pitch $pin_x]
+    if {[[$inst getMaster] isBlock]} {
+      dict set tile_channel [$inst getName] $branch
+    }
+    # A flop on a port that has no register inside the tile (the table
+    # leaves out the descriptor bits that the tile ties to a constant)
+    # talks to no register there, but it is a port register of the top,
+    # which sign-off holds near the mean of all port registers: it takes
+    # the mean lead of its kind's ports.
+    if {$branch in {south north} && [dict exists $pairs [$inst getName]]} {
+      lassign [dict get $pairs [$inst getName]] tile port kind
+      set lead [expr {[dict exists $leads $port] ? [dict get $leads $port] : [dict get $kind_leads $kind]}]
+      dict lappend strip_sinks [list $kind $tile] [list $iterm $lead]
+      continue
+    }
+    dict lappend sinks $branch $iterm
   }
 
   # Trunk: a root buffer at the clock pin, which sits in the central side
@@ -121,7 +176,254 @@ proc split_clock_branches {root_master} {
     }]
     lappend nets clk_$branch
   }
+
+  # Strip flops by tile, kind and lead: a feed beside the tile's tap, on
+  # the same spine net, and a root for each bin at the centre of its sinks
+  dict for {group entries} $strip_sinks {
+    lassign $group kind tile
+    if {![regexp {^tiles_ch([0-9]+)$} [dict get $tile_channel $tile] -> channel]} {
+      utl::error FLW 107 "no clock tap found for $tile"
+    }
+    set tap [$block findInst clkroot_tiles_ch$channel]
+    lassign [$tap getLocation] tap_x tap_y
+    set feed [clock_buffer $block $root_master clkfeed_${kind}_$tile $tap_x $tap_y [[$tap findITerm A] getNet]]
+    lappend ::clock_trunk_nets [$feed getName]
+    set bins {}
+    set current {}
+    set first ""
+    foreach entry [lsort -real -index 1 $entries] {
+      set lead [lindex $entry 1]
+      if {$first ne "" && $lead - $first > $::clock_strip_bin} {
+        lappend bins $current
+        set current {}
+        set first ""
+      }
+      if {$first eq ""} { set first $lead }
+      lappend current $entry
+    }
+    lappend bins $current
+    set letters {a b c d e f g h i j k l m n o p}
+    if {[llength $bins] > [llength $letters]} {
+      utl::error FLW 108 "more than [llength $letters] clock bins for the $kind flops of $tile"
+    }
+    foreach bin $bins letter [lrange $letters 0 [expr {[llength $bins] - 1}]] {
+      set branch ${kind}_${tile}_$letter
+      set x_sum 0.0
+      set y_sum 0.0
+      set lead_sum 0.0
+      foreach entry $bin {
+        lassign $entry iterm lead
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+        set lead_sum [expr {$lead_sum + $lead}]
+      }
+      set count [llength $bin]
+      set net [clock_buffer $block $root_master clkroot_$branch [expr {$x_sum / $count}] [expr {$y_sum / $count}] $feed]
+      $net rename clk_$branch
+      set root [$block findInst clkroot_$branch]
+      odb::dbStringProperty_create $root strip_tile $tile
+      odb::dbDoubleProperty_create $root strip_lead [expr {$lead_sum / $count}]
+      foreach entry $bin {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      puts [format "Clock branch %s: %d sinks, lead %.1f ps" $branch $count [expr {$lead_sum / $count}]]
+      dict set ::clock_branch_sinks $branch [lmap entry $bin {
+        set iterm [lindex $entry 0]
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }]
+      lappend nets clk_$branch
+    }
+  }
   return $nets
+}
+
+# The strip flops that talk to a tile's ingress or descriptor port, each
+# with its tile instance, the port and the kind: an ingress flop reaches
+# the tile's input, a descriptor flop is reached from the tile's output,
+# through any combinational cells.
+proc strip_pairs {} {
+  set block [ord::get_db_block]
+  set pairs {}
+  foreach tile [$block getInsts] {
+    if {![[$tile getMaster] isBlock]} continue
+    foreach iterm [$tile getITerms] {
+      set port [[$iterm getMTerm] getName]
+      if {[$iterm getNet] eq "NULL"} continue
+      if {[string match ing_* $port]} {
+        set kind ingress
+        set found [get_fanin -to [sta::find_pin [$tile getName]/$port] -flat -startpoints_only]
+      } elseif {[string match desc_* $port]} {
+        set kind descriptor
+        set found [get_fanout -from [sta::find_pin [$tile getName]/$port] -flat -endpoints_only]
+      } else {
+        continue
+      }
+      foreach pin $found {
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+        if {![dict exists $pairs [$inst getName]]} {
+          dict set pairs [$inst getName] [list [$tile getName] $port $kind]
+        }
+      }
+    }
+  }
+  if {![dict size $pairs]} {
+    utl::error FLW 109 "no strip flop talks to a tile port"
+  }
+  return $pairs
+}
+
+# The tile's table of port registers' leads on its latest flop at SS
+# (flow/port_clock.tcl), as a dict of port and lead (ps)
+proc read_port_leads {} {
+  set path $::tile_views/ppr_tile_port_clock_SS.txt
+  if {![file exists $path]} {
+    utl::error FLW 110 "$path is missing"
+  }
+  set file [open $path]
+  set leads {}
+  foreach line [split [read $file] "\n"] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]]} {
+      utl::error FLW 111 "$path: unparsed line '$line'"
+    }
+    dict set leads [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  if {![dict size $leads]} {
+    utl::error FLW 112 "$path holds no ports"
+  }
+  return $leads
+}
+
+# The strip bins, found again from their roots' properties: branch, tile
+# and lead
+proc find_strip_bins {} {
+  set block [ord::get_db_block]
+  set ::clock_strip_bins {}
+  foreach root [$block getInsts] {
+    if {![regexp {^clkroot_(.+)$} [$root getName] -> branch]} continue
+    set tile [odb::dbStringProperty_find $root strip_tile]
+    if {$tile eq "NULL"} continue
+    set lead [[odb::dbDoubleProperty_find $root strip_lead] getValue]
+    dict set ::clock_strip_bins $branch [list [$tile getValue] $lead]
+  }
+}
+
+proc is_strip_bin {branch} {
+  return [dict exists $::clock_strip_bins $branch]
+}
+
+# A bin's target: its tile's clock pin, plus the tiles' own insertion to
+# their latest flop, less the bin's lead (at most the limit), less aim
+proc strip_target {branch tile_offset aim} {
+  lassign [dict get $::clock_strip_bins $branch] tile lead
+  set pin [get_property [sta::find_pin $tile/clk] arrival_max_rise]
+  return [expr {$pin + $tile_offset - min($lead, $::clock_strip_lead_limit) - $aim}]
+}
+
+# The delay buffers ahead of a root instance, nearest the root first
+proc delay_chain {root_name} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [[[$block findInst $root_name] findITerm A] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Takes out the delay buffer nearest a root; returns the net it fed from
+proc remove_delay_ahead {root_name} {
+  set buffer [lindex [delay_chain $root_name] 0]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return $input
+}
+
+# Mean delay of the delay buffers in the clock tree
+proc delay_step {} {
+  set delays {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkdelay_* [$inst getName]]} continue
+    set in [get_property [sta::find_pin "[$inst getName]/A"] arrival_max_rise]
+    set out [get_property [sta::find_pin "[$inst getName]/Y"] arrival_max_rise]
+    lappend delays [expr {$out - $in}]
+  }
+  if {![llength $delays]} {
+    utl::error FLW 51 "no delay buffers in the clock branches to measure"
+  }
+  return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+}
+
+# The strip bins balanced on placement estimates, after the other
+# branches: each tile's feed first gets the delay that all its bins of a
+# kind need, less clock_strip_chain buffers, and each bin then the rest
+# of its own, so that every bin keeps a chain of its own, whose threshold
+# swaps (about 3 to 4 ps each at SS) make up what whole buffers can't at
+# global route and in the ECO.
+proc balance_strip_bins {master tile_offset} {
+  find_strip_bins
+  set block [ord::get_db_block]
+  set step [delay_step]
+  set groups {}
+  dict for {branch entry} $::clock_strip_bins {
+    set feed [regsub {_[a-p]$} $branch {}]
+    dict lappend groups $feed $branch
+  }
+  dict for {feed branches} $groups {
+    set deficits [lmap branch $branches {
+      expr {[strip_target $branch $tile_offset $::clock_strip_aim] - [branch_latency $branch]}
+    }]
+    set count [expr {max(0, int(([tcl::mathfunc::min {*}$deficits] - $::clock_strip_chain * $step) / $step))}]
+    for {set i 0} {$i < $count} {incr i} { delay_ahead_of_inst clkfeed_$feed clkdelay_feed_$feed $master }
+    puts [format "Clock feed %s: %d delay buffers for %d bins" $feed $count [llength $branches]]
+  }
+  estimate_parasitics -placement
+  foreach pass {1 2} {
+    dict for {branch entry} $::clock_strip_bins {
+      set deficit [expr {[strip_target $branch $tile_offset $::clock_strip_aim] - [branch_latency $branch]}]
+      set count [expr {int(floor($deficit / $step + 0.5))}]
+      for {set i 0} {$i < $count} {incr i} { delay_ahead_of $branch $master }
+      for {set i 0} {$i < -$count && [llength [delay_chain clkroot_$branch]]} {incr i} { remove_delay_ahead clkroot_$branch }
+    }
+    estimate_parasitics -placement
+  }
+  report_strip_bins $tile_offset "after balancing"
+}
+
+# Each bin against its target, and the offsets' range
+proc report_strip_bins {tile_offset when} {
+  set low ""
+  set high ""
+  dict for {branch entry} $::clock_strip_bins {
+    set target [strip_target $branch $tile_offset 0]
+    set value [branch_latency $branch]
+    set offset [expr {$value - $target}]
+    if {$low eq "" || $offset < $low} { set low $offset }
+    if {$high eq "" || $offset > $high} { set high $offset }
+    puts [format "Clock branch %s: %.1f ps %s (target %.1f, %d delay buffers)" $branch $value $when $target \
+      [llength [delay_chain clkroot_$branch]]]
+  }
+  puts [format "Clock strip bins %s: %.1f to %.1f ps from their targets" $when $low $high]
 }
 
 # Registers on a path of the ports that match the patterns, through any
@@ -199,15 +501,22 @@ proc branch_latency {branch} {
 }
 
 proc delay_ahead_of {branch master} {
+  delay_ahead_of_inst clkroot_$branch clkdelay_$branch $master
+}
+
+# A delay buffer ahead of an instance's input, at its location, named
+# prefix_N with the first free N
+proc delay_ahead_of_inst {inst_name prefix master} {
   set block [ord::get_db_block]
-  set root [$block findInst clkroot_$branch]
+  set root [$block findInst $inst_name]
   set input [$root findITerm A]
   set net [$input getNet]
-  set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkdelay_${branch}_*]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkdelay_${branch}_$count]
+  set count 0
+  while {[$block findInst ${prefix}_$count] ne "NULL"} { incr count }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$count]
   $buffer setLocation {*}[$root getLocation]
   $buffer setPlacementStatus PLACED
-  set new [odb::dbNet_create $block clkdelay_${branch}_${count}_net]
+  set new [odb::dbNet_create $block ${prefix}_${count}_net]
   $new setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $new
@@ -218,8 +527,10 @@ proc delay_ahead_of {branch master} {
 # Delays every branch to the latest: the strips' flops to the tiles' pins
 # plus the tiles' own insertion to their port registers.
 proc balance_clock_branches {master tile_offset} {
+  find_strip_bins
   set latency {}
   dict for {branch sinks} $::clock_branch_sinks {
+    if {[is_strip_bin $branch]} continue
     set value [branch_latency $branch]
     if {[string match tiles* $branch]} { set value [expr {$value + $tile_offset}] }
     dict set latency $branch $value
@@ -251,9 +562,13 @@ proc balance_clock_branches {master tile_offset} {
   }
   estimate_parasitics -placement
   dict for {branch sinks} $::clock_branch_sinks {
+    if {[is_strip_bin $branch]} continue
     set value [branch_latency $branch]
     if {[string match tiles* $branch]} { set value [expr {$value + $tile_offset}] }
     puts [format "Clock branch %s: %.1f ps after balancing (target %.1f)" $branch $value $target]
+  }
+  if {[dict size $::clock_strip_bins]} {
+    balance_strip_bins $master $tile_offset
   }
 }
 
@@ -369,33 +684,60 @@ proc find_clock_branch_sinks {} {
 # buffers as its deficit holds of the delay that one of them adds.
 proc rebalance_clock_branches {master tile_offset} {
   find_clock_branch_sinks
-  set block [ord::get_db_block]
-  set delays {}
-  foreach inst [$block getInsts] {
-    if {![string match clkdelay_* [$inst getName]]} continue
-    set in [get_property [sta::find_pin "[$inst getName]/A"] arrival_max_rise]
-    set out [get_property [sta::find_pin "[$inst getName]/Y"] arrival_max_rise]
-    lappend delays [expr {$out - $in}]
-  }
-  if {![llength $delays]} {
-    utl::error FLW 51 "no delay buffers in the clock branches to measure"
-  }
-  set step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  find_strip_bins
+  set step [delay_step]
   set latency {}
+  set tap_of {}
   dict for {branch sinks} $::clock_branch_sinks {
+    if {[is_strip_bin $branch]} continue
     set value [branch_latency $branch]
-    if {[string match tiles* $branch]} { set value [expr {$value + $tile_offset}] }
+    if {[string match tiles* $branch]} {
+      set value [expr {$value + $tile_offset}]
+      foreach sink $sinks { dict set tap_of [file dirname $sink] $branch }
+    }
     dict set latency $branch $value
+  }
+  # the strip bins' targets on the tile pins as they stand
+  set bin_targets {}
+  dict for {branch entry} $::clock_strip_bins {
+    dict set bin_targets $branch [strip_target $branch $tile_offset $::clock_strip_aim]
   }
   set target [tcl::mathfunc::max {*}[dict values $latency]]
   set added 0
+  set counts {}
   dict for {branch value} $latency {
     set count [expr {int(($target - $value) / $step + 0.5)}]
     for {set i 0} {$i < $count} {incr i} { delay_ahead_of $branch $master }
     incr added $count
+    dict set counts $branch $count
     puts [format "Clock branch %s: %.1f ps at global route (target %.1f), %d delay buffers more" $branch $value $target $count]
   }
   puts [format "Clock branches rebalanced: %d buffers of %.1f ps" $added $step]
+  # The strip bins to their own targets, early by the aim. Their tile's
+  # pin arrives later by the buffers just added ahead of its tap.
+  dict for {branch entry} $::clock_strip_bins {
+    lassign $entry tile
+    set bin_target [expr {[dict get $bin_targets $branch] + [dict get $counts [dict get $tap_of $tile]] * $step}]
+    set value [branch_latency $branch]
+    set count [expr {int(floor(($bin_target + $::clock_strip_aim / 2.0 - $value) / $step + 0.5))}]
+    set change 0
+    for {set i 0} {$i < $count} {incr i} {
+      delay_ahead_of $branch $master
+      incr change
+    }
+    for {set i 0} {$i < -$count && [llength [delay_chain clkroot_$branch]] > 1} {incr i} {
+      remove_delay_ahead clkroot_$branch
+      incr change -1
+    }
+    incr added [expr {abs($change)}]
+    puts [format "Clock branch %s: %.1f ps at global route (target %.1f), %+d delay buffers" $branch $value $bin_target $change]
+    # Whole buffers bring a bin within half a buffer of the middle of its
+    # window (its target less the aim, to its target); an early rest is
+    # made up by threshold swaps, and the ECO's trim, which can only slow
+    # a bin, takes it to its target on the routed wires.
+    slow_chain_to $branch [branch_latency $branch] [expr {$bin_target + $::clock_strip_aim / 2.0}] [expr {$::clock_strip_aim / 2.0}] \
+      [list $master [regsub {_SL$} $master _L]]
+  }
   return $added
 }
 
@@ -409,12 +751,22 @@ proc rebalance_clock_branches {master tile_offset} {
 # The target is the mean of the tile branches (pin plus the tiles' own
 # insertion); a branch within tolerance of it, or later, is left alone.
 # Returns the swaps as a list of instance and new master.
-proc trim_clock_branches {tile_offset slow_masters tolerance} {
+proc trim_clock_branches {tile_offset slow_masters common_tolerance} {
   find_clock_branch_sinks
+  find_strip_bins
   set block [ord::get_db_block]
   set tiles {}
   set latency {}
+  set targets {}
+  set tolerances {}
   dict for {branch sinks} $::clock_branch_sinks {
+    if {[is_strip_bin $branch]} {
+      # a strip bin: its own target, to within its own tolerance
+      dict set latency $branch [branch_latency $branch]
+      dict set targets $branch [strip_target $branch $tile_offset 0]
+      dict set tolerances $branch $::clock_strip_tolerance
+      continue
+    }
     set value [branch_latency $branch]
     if {[string match tiles* $branch]} {
       set value [expr {$value + $tile_offset}]
@@ -425,48 +777,47 @@ proc trim_clock_branches {tile_offset slow_masters tolerance} {
   if {![llength $tiles]} {
     utl::error FLW 52 "no tile branches to trim the clock to"
   }
-  set target [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
+  set common [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
   set swaps {}
   dict for {branch value} $latency {
+    set target [expr {[dict exists $targets $branch] ? [dict get $targets $branch] : $common}]
+    set tolerance [expr {[dict exists $tolerances $branch] ? [dict get $tolerances $branch] : $common_tolerance}]
     if {[string match tiles* $branch] || $value >= $target - $tolerance} {
       puts [format "Clock trim %s: %.1f ps (target %.1f), left" $branch $value $target]
       continue
     }
-    # the delay chain, nearest the root first
-    set chain {}
-    set net [[[$block findInst clkroot_$branch] findITerm A] getNet]
-    while {1} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-      }
-      if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} break
-      lappend chain $driver
-      set net [[$driver findITerm A] getNet]
-    }
-    set now $value
-    set count 0
-    foreach master $slow_masters {
-      foreach buffer $chain {
-        if {$now >= $target - $tolerance} break
-        set old [[$buffer getMaster] getName]
-        # only towards slower flavours, in the order given
-        if {[lsearch -exact $slow_masters $old] >= [lsearch -exact $slow_masters $master]} continue
-        replace_cell [$buffer getName] $master
-        set next [branch_latency $branch]
-        # a step past the target by more than it gains is taken back
-        if {$next - $target > $target - $now} {
-          replace_cell [$buffer getName] $old
-          continue
-        }
-        set now $next
-        dict set swaps [$buffer getName] $master
-        incr count
-      }
-    }
-    puts [format "Clock trim %s: %.1f ps to %.1f ps (target %.1f), %d of %d delay buffers swapped" \
-      $branch $value $now $target $count [llength $chain]]
+    set swaps [dict merge $swaps [slow_chain_to $branch $value $target $tolerance $slow_masters]]
   }
+  return $swaps
+}
+
+# Slows a branch towards its target by giving the delay buffers ahead of
+# its root, nearest the root first, the slower masters of the same
+# footprint, in the order given; stops within tolerance under the target.
+# Returns the swaps as a dict of instance and new master.
+proc slow_chain_to {branch value target tolerance slow_masters} {
+  set chain [delay_chain clkroot_$branch]
+  set swaps {}
+  set now $value
+  foreach master $slow_masters {
+    foreach buffer $chain {
+      if {$now >= $target - $tolerance} break
+      set old [[$buffer getMaster] getName]
+      # only towards slower flavours, in the order given
+      if {[lsearch -exact $slow_masters $old] >= [lsearch -exact $slow_masters $master]} continue
+      replace_cell [$buffer getName] $master
+      set next [branch_latency $branch]
+      # a step past the target by more than it gains is taken back
+      if {$next - $target > $target - $now} {
+        replace_cell [$buffer getName] $old
+        continue
+      }
+      set now $next
+      dict set swaps [$buffer getName] $master
+    }
+  }
+  puts [format "Clock trim %s: %.1f ps to %.1f ps (target %.1f), %d of %d delay buffers swapped" \
+    $branch $value $now $target [dict size $swaps] [llength $chain]]
   return $swaps
 }
 
@@ -479,12 +830,22 @@ proc trim_clock_branches {tile_offset slow_masters tolerance} {
 # outer tiles' pins about 25 ps late at sign-off, behind 130 um trunk
 # wires that routed slower than estimated). Returns the nets to route
 # again.
-proc shorten_clock_branches {tile_offset tolerance} {
+proc shorten_clock_branches {tile_offset common_tolerance} {
   find_clock_branch_sinks
+  find_strip_bins
   set block [ord::get_db_block]
   set tiles {}
   set latency {}
+  set targets {}
+  set tolerances {}
   dict for {branch sinks} $::clock_branch_sinks {
+    if {[is_strip_bin $branch]} {
+      # a strip bin: its own target, to within its own tolerance
+      dict set latency $branch [branch_latency $branch]
+      dict set targets $branch [strip_target $branch $tile_offset 0]
+      dict set tolerances $branch $::clock_strip_tolerance
+      continue
+    }
     set value [branch_latency $branch]
     if {[string match tiles* $branch]} {
       set value [expr {$value + $tile_offset}]
@@ -495,9 +856,11 @@ proc shorten_clock_branches {tile_offset tolerance} {
   if {![llength $tiles]} {
     utl::error FLW 53 "no tile branches to shorten the clock to"
   }
-  set target [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
+  set common [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
   set touched {}
   dict for {branch value} $latency {
+    set target [expr {[dict exists $targets $branch] ? [dict get $targets $branch] : $common}]
+    set tolerance [expr {[dict exists $tolerances $branch] ? [dict get $tolerances $branch] : $common_tolerance}]
     if {$value <= $target + $tolerance} continue
     set chain {}
     set net [[[$block findInst clkroot_$branch] findITerm A] getNet]
