@@ -697,10 +697,12 @@ proc rebalance_clock_branches {master tile_offset} {
     }
     dict set latency $branch $value
   }
-  # the strip bins' targets on the tile pins as they stand
+  # the strip bins' arrivals and targets on the tile pins as they stand
   set bin_targets {}
+  set bin_values {}
   dict for {branch entry} $::clock_strip_bins {
     dict set bin_targets $branch [strip_target $branch $tile_offset $::clock_strip_aim]
+    dict set bin_values $branch [branch_latency $branch]
   }
   set target [tcl::mathfunc::max {*}[dict values $latency]]
   set added 0
@@ -713,12 +715,16 @@ proc rebalance_clock_branches {master tile_offset} {
     puts [format "Clock branch %s: %.1f ps at global route (target %.1f), %d delay buffers more" $branch $value $target $count]
   }
   puts [format "Clock branches rebalanced: %d buffers of %.1f ps" $added $step]
-  # The strip bins to their own targets, early by the aim. Their tile's
-  # pin arrives later by the buffers just added ahead of its tap.
+  # The strip bins to the middle of their windows (their target less
+  # the aim, to their target) by whole buffers, on the arrivals measured
+  # before any edit: an edit leaves the nets whose pins it changed without
+  # parasitics, which read a feed's wire as none (up to 45 ps at the
+  # outer taps). A bin's tile pin arrives later by the buffers just added
+  # ahead of its tap.
   dict for {branch entry} $::clock_strip_bins {
     lassign $entry tile
     set bin_target [expr {[dict get $bin_targets $branch] + [dict get $counts [dict get $tap_of $tile]] * $step}]
-    set value [branch_latency $branch]
+    set value [dict get $bin_values $branch]
     set count [expr {int(floor(($bin_target + $::clock_strip_aim / 2.0 - $value) / $step + 0.5))}]
     set change 0
     for {set i 0} {$i < $count} {incr i} {
@@ -731,14 +737,27 @@ proc rebalance_clock_branches {master tile_offset} {
     }
     incr added [expr {abs($change)}]
     puts [format "Clock branch %s: %.1f ps at global route (target %.1f), %+d delay buffers" $branch $value $bin_target $change]
-    # Whole buffers bring a bin within half a buffer of the middle of its
-    # window (its target less the aim, to its target); an early rest is
-    # made up by threshold swaps, and the ECO's trim, which can only slow
-    # a bin, takes it to its target on the routed wires.
-    slow_chain_to $branch [branch_latency $branch] [expr {$bin_target + $::clock_strip_aim / 2.0}] [expr {$::clock_strip_aim / 2.0}] \
-      [list $master [regsub {_SL$} $master _L]]
   }
   return $added
+}
+
+# The rest of a strip bin's balance at global route, less than a buffer,
+# by threshold swaps, after the buffers above are placed and the design
+# routed again: each early bin is slowed into its window, and the ECO's
+# trim, which can only slow a bin, takes it to its target on the routed
+# wires.
+proc slow_strip_bins {master tile_offset} {
+  find_clock_branch_sinks
+  find_strip_bins
+  set slow [regsub {_SL$} $master _L]
+  set swaps 0
+  dict for {branch entry} $::clock_strip_bins {
+    set target [strip_target $branch $tile_offset $::clock_strip_aim]
+    incr swaps [dict size [slow_chain_to $branch [branch_latency $branch] \
+      [expr {$target + $::clock_strip_aim / 2.0}] [expr {$::clock_strip_aim / 2.0}] [list $master $slow]]]
+  }
+  report_strip_bins $tile_offset "at global route"
+  return $swaps
 }
 
 # Trim on the routed database. The branches balanced on global-route
