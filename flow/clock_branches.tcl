@@ -32,6 +32,15 @@ set ::clock_strip_lead_limit 45.0
 set ::clock_strip_aim 5.0
 set ::clock_strip_tolerance 3.0
 set ::clock_strip_chain 6
+# The routed trims hold each strip branch clock_strip_late ps after its
+# target. With the strips 0 to 45 ps ahead of the tiles' latest flop, the
+# mean of the top's port registers falls below the configuration and scan
+# port registers, which stay with the top's other branches at the tiles'
+# latest flop and can't come earlier (5 ps of setup slack into them).
+# Run 028's ECO database, trimmed to the targets themselves, put them
+# 43.6 ps over that mean, against sign-off's 41.7 ps (5% of the period);
+# 10 ps later strips move the mean up by 9.5 ps.
+set ::clock_strip_late 10.0
 
 # A channel's flops join the nearest vertical channel (0 at the west
 # strip's edge), so that no tree node lies over a tile.
@@ -782,7 +791,7 @@ proc trim_clock_branches {tile_offset slow_masters common_tolerance} {
     if {[is_strip_bin $branch]} {
       # a strip bin: its own target, to within its own tolerance
       dict set latency $branch [branch_latency $branch]
-      dict set targets $branch [strip_target $branch $tile_offset 0]
+      dict set targets $branch [strip_target $branch $tile_offset [expr {-$::clock_strip_late}]]
       dict set tolerances $branch $::clock_strip_tolerance
       continue
     }
@@ -861,7 +870,7 @@ proc shorten_clock_branches {tile_offset common_tolerance} {
     if {[is_strip_bin $branch]} {
       # a strip bin: its own target, to within its own tolerance
       dict set latency $branch [branch_latency $branch]
-      dict set targets $branch [strip_target $branch $tile_offset 0]
+      dict set targets $branch [strip_target $branch $tile_offset [expr {-$::clock_strip_late}]]
       dict set tolerances $branch $::clock_strip_tolerance
       continue
     }
