@@ -276,13 +276,18 @@ the only feeds). Neither is a run of the flow.
        55 to 70 ps needed, so about 2,084 bits need hold buffers that
        the 20 ps rule was meant to avoid.
      - serious
-     - No fix yet. Balance at both SS and FF, with each branch's delay
-       chosen so that both corners fall within 20 ps, and feed the south
-       strip from the tap in each side channel, so that root, trunk,
-       centre and spine are common to a strip flop and its tile.
-     - ``make clock-insertion`` at SS and FF (strip flop to tile port
-       register, tile pin skew); run 012's hold figures at FF after the
-       clock tree
+     - Since run 028 each tile's strip flops hang on feeds beside its
+       tap in the side channel, so that root, trunk, centre and spine
+       are common to a strip flop and its tile, in branches by kind and
+       by the lead of their tile register on the tile's latest flop
+       (from the tile's own table), each balanced at SS to its tile pin
+       plus the tile's insertion less that lead. The balance is still
+       made at SS only.
+     - ``make clock-insertion`` at SS, TT and FF (strip flop to tile
+       port register, tile pin skew); run 012's hold figures at FF after
+       the clock tree; run 028's repair at global route (63 hold
+       buffers, run 027: 116) and its strip offsets (up to 25.6, 28.4
+       and 33.6 ps at SS, TT and FF; run 027: 55.0, 52.0 and 60.7 ps)
    * - T3
      - The grid's drop estimate does not hold. Run 011's south strip
        drop follows each column's east half, where the upper tiles'

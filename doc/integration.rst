@@ -14,7 +14,7 @@ Sign-off passes at both levels, but the design is not signed off while
 one of the project's own checks, clock insertion, misses (see Open
 misses). The tile passed sign-off in run 014 (SIGNOFF PASS with 27
 checks, and with 28 under the release bars) and again, with the same
-figures, in run 025. The cluster passed sign-off in run 027 (SIGNOFF
+figures, in run 025. The cluster passed sign-off in run 028 (SIGNOFF
 PASS with 29 checks) on run 025's tile, whose views limit the slew at
 every input since commit 8c8c753, and flat timing of both levels passes
 on it.
@@ -268,32 +268,46 @@ Clock
 
 There is one clock, ``clk``, in both modes. It enters on M5 at the
 middle of the south edge. The top's tree is the project's own and follows the
-specification, section Clock tree. A root buffer at the pin drives the
-south strip's branch and a trunk up the central side channel to the
-die's centre. A spine runs from there along the channel between the
-rows, with a repeater one column pitch to each side, and a tap in each
-side channel feeds a leaf buffer beside each tile pin that faces it.
-The north, west and channel branches hang on the centre, with a
-repeater half way to any branch more than 150 um away, and the
-configuration and scan output port registers in the west strip have a
-branch of their own. The trunk, the spine and the tile branches run on
-M6 and M7 with double spacing. Each tile has its own tree from its pin.
+specification, section Clock tree. A root buffer at the pin drives a
+trunk up the central side channel to the die's centre. A spine runs
+from there along the channel between the rows, with a repeater one
+column pitch to each side, and a tap in each side channel feeds a leaf
+buffer beside each tile pin that faces it. Beside each tap, on the same
+spine net, each tile that faces it has two feeds, one down the side
+channel to its ingress flops in the south strip and one up to its
+descriptor flops in the north strip. The west and channel branches hang
+on the centre, with a repeater half way to any branch more than 150 um
+away, and the configuration and scan output port registers in the west
+strip have a branch of their own. The trunk, the spine, the feeds and
+the tile branches run on M6 and M7 with double spacing. Each tile has
+its own tree from its pin.
 
 The limit is 595 ps of insertion from the cluster's pin to any flop,
 with skew within 100 ps. The plan gives 270 ps to a tile's pin and
-290 ps inside the tile. Every branch is balanced to the tiles' port registers,
-counting a tile branch as its pin latency plus the tile's own insertion
-(262.6 ps at SS in the timing model of run 014's tile). The flow adds
+290 ps inside the tile. The tile branches and the top's own branches
+are balanced to the tiles' latest flop, counting a tile branch as its
+pin latency plus the tile's insertion (262.3 ps at SS in the timing
+model of run 025's tile). The strip flops are balanced to the tile
+registers that they talk to: the tile's flow writes, for each ingress
+and descriptor port, how much earlier than its latest flop the register
+behind it is clocked (``build/ppr_tile/ppr_tile_port_clock_SS.txt``;
+0 to 34.8 ps for the ingress registers, about 49 ps for the descriptor
+registers), and each tile's strip flops of each kind form branches by
+that lead in steps of 10 ps, each balanced to its tile's pin latency
+plus the tile's insertion less its lead (at most 45 ps). The flow adds
 delay buffers ahead of each branch root after the tree on estimated
-wires and again after global routing. Since run 018 it also trims after
-detailed routing: an early branch gets its delay buffers swapped to the
-LVT flavour until it is within 8 ps of the tiles' port registers, and a
-late branch loses delay buffers at its root's end in the patch stage.
-Run 015 had only the first two steps.
+wires and again after global routing, where a strip branch also gets
+threshold swaps for what a whole buffer can't give. After detailed
+routing an early branch gets its delay buffers swapped to the LVT
+flavour until it is within 8 ps of its target (3 ps for a strip
+branch), and a late branch loses delay buffers at its root's end in the
+patch stage.
 
 The figures are from the project's clock insertion check on the
-sign-off netlists and parasitics of run 026's top and run 025's tile,
-with nominal latencies (no derating).
+sign-off netlists and parasitics of run 028's top and run 025's tile,
+with nominal latencies (no derating). An offset is the tile register's
+arrival less the strip flop's for an ingress bit, and the strip flop's
+less the tile register's for a descriptor bit.
 
 .. list-table::
    :header-rows: 1
@@ -305,74 +319,68 @@ with nominal latencies (no derating).
      - FF
    * - cluster pin to a tile's pin, worst
      - 270 ps (plan)
-     - 253.1 ps
-     - 210.7 ps
-     - 188.0 ps
+     - 283.4 ps
+     - 238.2 ps
+     - 214.4 ps
    * - spread of the eight tile pins
      - 30 ps (plan)
-     - 14.6 ps
-     - 21.3 ps
-     - 24.5 ps
+     - 25.1 ps
+     - 27.6 ps
+     - 28.8 ps
    * - tile pin to its latest flop
      - 290 ps (plan)
-     - 266.7 ps
-     - 214.7 ps
-     - 188.0 ps
+     - 266.8 ps
+     - 214.8 ps
+     - 188.1 ps
    * - cluster pin to any flop
      - 595 ps
-     - 522.7 ps
-     - 425.4 ps
-     - 376.1 ps
+     - 550.2 ps
+     - 452.9 ps
+     - 402.5 ps
    * - skew over all flops
      - 100 ps
-     - 86.5 ps
-     - 80.9 ps
-     - 79.9 ps
-   * - strip flop to its tile's port register, range
+     - 96.3 ps
+     - 89.0 ps
+     - 93.0 ps
+   * - strip flop to its tile's port register, ingress bits
      - 20 ps
-     - -42.9 to 44.8 ps
-     - -37.6 to 38.1 ps
-     - -33.4 to 42.6 ps
+     - -2.6 to 20.2 ps
+     - -2.3 to 23.0 ps
+     - 0.1 to 29.2 ps
+   * - strip flop to its tile's port register, descriptor bits
+     - 20 ps
+     - -25.6 to -1.8 ps
+     - -28.4 to -4.5 ps
+     - -33.6 to -7.6 ps
 
-Runs 023 and 026 meet the skew over all flops at every corner (run 022:
-124.0 ps at SS); the strip flops still miss their tiles' port
-registers, on both sides, at every corner. In run 026 the patch took
-one delay buffer out of the south strip's branch and two out of the
-east margin channel's, which ran 20 and 34 ps late at SS once routed. In run 018
-the skew at SS was set by one leaf of the central channel, whose flops
-came 29.5 ps after the tiles' latest flop; from run 022 on the patch
-feeds such a leaf from a node nearer its branch's root. The run-015
-figures that follow are kept for the history of the branches.
-
-The late tile pins are those of the outer tiles (``u_tile0`` 275.7 ps
-and ``u_tile7`` 277.2 ps at SS), the inner ones reading 236.7 to
-253.5 ps. The tile's own sign-off (run 014) puts its flops at a mean of
-256.8 ps from its pin at SS, with a skew of 54.7 ps. Run 015's branches
-were balanced on global-route wires and came apart once routed. By the
-flow's own timer at SS the west strip's flops sat at 567.8 ps, the
-south strip's at 498.9 ps and the north strip's at 479.6 ps, against
-532.4 ps at the tiles' port registers. The trim, tried on that routed
-database in run 018's work, brought the south strip to 526.5 ps and the north to
-507.3 ps by the same timer, but the patch that followed it crashed in
-the router, so no signed-off database has the trim. Run 018's estimate
-at global route, with single-width trunks, puts the tile pins at 272.0
-to 282.1 ps, over the plan.
+The strip offsets are about half of run 027's (55.0, 52.0 and 60.7 ps)
+and miss 20 ps for three reasons. Each tile's descriptor valid register
+enables all of that tile's descriptor strip flops, so each of those
+flops pairs with a data register and with the valid register, which the
+tile clocks 19 ps later at SS; the worst pairs are all of that kind.
+The routed trims compare the flow's derated arrivals with the timing
+view's insertion, which is not derated, so the strips come out about
+15 ps early against the check's nominal times (ingress median 9.3 ps
+at SS), less the 10 ps by which the trims hold them late. And the strip
+path still scales more from SS to FF than the tile's (ingress median
+9.3 ps at SS, 17.0 ps at FF). The tile pins miss the plan's 270 ps at
+SS because the sixteen strip feeds load the spine nets: before any
+balance the tile branches came 12 to 17 ps later than in run 027, and
+every other branch is balanced to them.
 
 The MAC and the traffic manager balance to the cluster's mean register
 arrival, because the port budgets count from it. The chip's tree should
 therefore deliver the clock edge to the MAC's launching registers and
 the traffic manager's capturing registers at the same time as to the
 cluster's port registers, which is that mean after the edge reaches
-``clk``. In run 015's sign-off the mean was 480.9 ps at SS, 380.5 ps at
-TT and 327.0 ps at FF. Sign-off holds every port register within
-41.7 ps (5% of the period) of that mean at every corner. Run 015 had 28
-of its 4,790 port registers outside it, all in the west strip, up to
-57.6 ps late at SS (``u_cfg.counter[101]``). The current flow
-puts those registers on the ports branch, which has not been measured.
-Any offset between the chip's arrival at the MAC or the traffic manager
+``clk``. In run 028's sign-off the mean was 498.4 ps at SS, 397.7 ps at
+TT and 343.2 ps at FF. Sign-off holds every port register within
+41.7 ps (5% of the period) of that mean at every corner; in run 028 the
+farthest was 36.0 ps late at SS (``tile_ing_data[191]``, a strip flop
+of ``u_tile0`` whose tile register is among its tile's latest). Any offset between the chip's arrival at the MAC or the traffic manager
 and the cluster's mean comes off the budgets above, and must be covered
 for hold on their side, since the cluster's least delays are 0 ps. The
-clock-pin slew at TT was 49.8 ps against 60 ps (run 015 sign-off).
+clock-pin slew at TT was 46.3 ps against 60 ps (run 028 sign-off).
 
 Reset
 -----
@@ -586,8 +594,8 @@ typical 0.7 V.
 
 Every instance is within the limit on both rails. The worst is
 ``u_tile6`` on VSS, in the south-east corner (2.03%; run 023: 2.04%).
-On run 027's drop map (top 1.543% on VDD and 1.684% on VSS) the same
-analysis gives 2.14% at worst, again ``u_tile6`` on VSS; its table is
+On run 028's drop map (top 1.570% on VDD and 1.756% on VSS) the same
+analysis gives 2.22% at worst, again ``u_tile6`` on VSS; its table is
 in *Per-instance IR drop*.
 
 Routing layers
@@ -666,23 +674,23 @@ project's own checks, with its latest figure.
      - figure
      - run
    * - clock insertion
-     - strip flop to its tile's port register up to 55.0 ps at SS,
-       52.0 ps at TT and 60.7 ps at FF (20); tile pin 268.7 ps, any flop
-       539.1 ps and skew over all flops (87.0 ps at SS) are met
-     - 027, project's check
+     - strip flop to its tile's port register up to 25.6 ps at SS,
+       28.4 ps at TT and 33.6 ps at FF (20); cluster pin to tile pin
+       283.4 ps at SS (plan 270); any flop 550.2 ps and skew over all
+       flops (96.3 ps at SS) are met
+     - 028, project's check
 
-Run 027's sign-off passed every check, with setup +18.7 ps at SS and
-hold +3.1 ps at FF. Its detailed route ended with 4 M6 shorts, which
-the patch's first round cleared by splitting their nets; the two patch
-rounds added 34 and 21 cells (threshold swaps aside) and routed their
-nets with no marker left. Run 026 had passed sign-off too, with 419
-pins over the slew limit at the upper tiles' inputs that only flat
-timing shows (see Routing layers).
+Run 028's sign-off passed every check, with setup +2.4 ps at SS and
+hold +2.1 ps. Its detailed route ended with one M6 short, which the
+patch's first round routed again; the two patch rounds added 59 and 6
+cells (threshold swaps aside) and left no marker. Run 027, on the same
+placement with one clock branch per strip, had passed sign-off too,
+with its strip flops up to 60.7 ps from their tiles' port registers.
 
 Not checked
 -----------
 
-* Run 027's sign-off ran every check; the kit has no antenna rules, so
+* Run 028's sign-off ran every check; the kit has no antenna rules, so
   antenna had nothing to judge. Its DRC ran on 337 of the die's 1,682
   windows, sign-off's default sample.
 * LVS is only sign-off's own check, which extracts the GDS and compares

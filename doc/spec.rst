@@ -307,31 +307,64 @@ lower tile k and upper tile k-1, one 68.7 um below and one above the
 channel between the rows. The clock pin sits at the foot of the central
 side channel (k = 2), so the tree is:
 
-* a root buffer at the pin, feeding the south strip's branch and a trunk
-  straight up the central side channel to a buffer at the die's centre,
-  in the channel between the rows (146 um);
+* a root buffer at the pin, feeding a trunk straight up the central
+  side channel to a buffer at the die's centre, in the channel between
+  the rows (146 um);
 * a spine along that channel, from the centre one column pitch (137.4
   um) to a repeater at side channel 1 and another at side channel 3;
 * a tap on the spine in each side channel (channels 1 and 0 from the
   west repeater, 3 and 4 from the east one, 2 from the centre), and from
   each tap a wire straight up and down the side channel to a leaf
   buffer beside each tile pin that faces it;
-* the north, west and channel branches fed from the centre, with a
-  repeater half way to any root more than 150 um away; the configuration
-  port registers, which stand beside their pins on the west edge, form
-  a branch of their own, so they all see nearly one arrival.
+* beside each tap, a feed on the same spine net for each tile pin that
+  faces it, one for the tile's ingress flops in the south strip and one
+  for its descriptor flops in the north strip, with a wire down or up
+  the side channel to them;
+* the west and channel branches, and the strip flops on no tile port,
+  fed from the centre, with a repeater half way to any root more than
+  150 um away; the configuration port registers, which
+  stand beside their pins on the west edge, form a branch of their own,
+  so they all see nearly one arrival.
 
-Trunk, spine and tile branches run on M6 and M7 with double spacing.
-Every branch is a balanced tree whose leaves sit at the same depth, and
-the branches are balanced by delay buffers ahead of their roots to the
-latest of them, counting each tile branch as its pin latency plus the
-tile's own insertion to its port registers. The top's flops then sit at
-the tiles' port-register arrival, as the 20 ps rule asks. The balance is
-made twice: after the tree on estimated wires, and again after global
-routing on the router's wires, since in run 011 the branches balanced on
-estimates came out between 333 and 504 ps at the tile pins once routed.
-The far taps (channels 0 and 4) are about 500 um of wire from the pin,
-which with the repeaters above is expected well inside the top's 270 ps.
+Trunk, spine, feeds and tile branches run on M6 and M7 with double
+spacing. Every branch is a balanced tree whose leaves sit at the same
+depth, with delay buffers ahead of its root. The tile branches and the
+top's own branches are balanced to the latest of them, counting each
+tile branch as its pin latency plus the tile's insertion to its latest
+flop.
+
+The strip flops are balanced to the registers that they talk to. The
+tile's own tree clocks its port registers at different times: at SS its
+ingress registers come 0 to 34.8 ps before its latest flop and its
+descriptor registers about 49 ps before it (the routed tile of run 025,
+written by the tile's flow for the top), and in run 027 the tile pins
+arrived up to 24.1 ps apart at FF. So each tile's strip flops of each
+kind are split into branches by that lead, in steps of 10 ps, and each
+such branch is balanced to its tile's pin latency plus the tile's
+insertion, less its lead. A lead over 45 ps counts as 45 ps, which keeps the descriptor
+flops of the tile whose pin runs earliest within 5% of the period of
+the mean of the top's port registers, as sign-off asks. Fed beside the
+tile's tap, a strip flop shares the trunk and spine with its tile's
+register and differs from it only beyond the tap: a strip fed from the
+trunk took 1.50 times as long at SS as at FF, against 1.40 for the
+tile's path (run 024), which put it 15 ps earlier against the tile at
+FF than at SS.
+
+The balance is made three times: after the tree on estimated wires;
+after global routing on the router's wires, since in run 011 the
+branches balanced on estimates came out between 333 and 504 ps at the
+tile pins once routed; and on the routed wires, where an early branch
+has delay buffers swapped to a slower threshold of the same footprint
+and the patch takes buffers out of a late one. There the strip branches
+are held 10 ps after their targets: the strips are 4,560 of the top's
+4,792 port registers, and the configuration and scan port registers,
+which stay at the tiles' latest flop and have little setup slack, must
+stay within 5% of the period of the mean of all of them (run 028: 43.6
+ps over it with the strips at their targets).
+
+The far taps (channels 0 and 4) are about 500 um of wire from the pin.
+In run 028, with the strips' feeds loading the spine, the latest tile
+pin came at 283.4 ps at SS, over the top's 270 ps.
 
 Note that with the port budgets counted from the mean arrival and 5%
 derating on the early and late clock paths, every input needs about a

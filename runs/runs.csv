@@ -173,3 +173,14 @@ run,commit,level,stage,offsets,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 027,196934d,ppr_cluster,patch round 2,24,18.7,0.0,3.1,,0,,,,"1 swap, 7 delay cells, 2 splits; 159 nets routed again (176 5 2 1 1 0); wire31865/A 328.3 ps, under the limit before; finish stopped"
 027,4c92ced,ppr_cluster,patch round 2,24,18.7,0.0,3.1,,0,,,,"splits from 300 ps: 1 swap, 7 delay cells, 14 splits; 217 nets routed again (1162 4 3 2 2 0); one net at 306.8 ps (u_tile3/ing_data[139]), under the kit's 320 ps"
 027,4c92ced,ppr_cluster,sign-off,24,18.7,0.0,3.1,,0,,5614,,"SIGNOFF PASS: 29 checks (-j 12, 26 minutes); worst slew 306.8 ps at u_tile3/ing_data[139]; clock slew 43.0 ps at TT; IR VDD 1.543% VSS 1.684%; 239.6 mW; flat timing passes (no slew violation); clock insertion strip to port register 55.0 ps at SS, 60.7 ps at FF"
+028,1146d93,ppr_cluster,clock tree,24,-148.1,-747.4,1.2,,,33614,131726,0.809,"run 027's placement; strip flops in 48 branches by tile, kind and lead of their tile register, fed beside each tile's tap; 2621 hold buffers (run 027: 4440)"
+028,1146d93,ppr_cluster,global route repaired,24,-54.7,-1110.9,-21.0,0,,38675,132320,0.812,"first start: the bins were measured after buffers had been cut into their feeds' nets, which then had no parasitics; once routed again the bins of tiles 0 and 7 ran 42 to 45 ps late and those of tiles 1, 2, 5 and 6 about 14 ps; hold cells of up to 446 ps on ingress inputs; stopped in detailed routing"
+028,fd0a7b4,ppr_cluster,clock tree,24,-147.9,-747.2,1.2,,,33614,131726,0.809,"strip bins -14.3 to +5.3 ps from their targets on placement estimates"
+028,fd0a7b4,ppr_cluster,global route,24,-5.6,-65.9,-7.9,0,,33670,131732,0.809,"774 mm; bins -4.6 to +7.6 ps from their targets after the rebalance (43 threshold swaps); repair: 412 slew violations, 671 buffers in 410 nets, 63 hold buffers"
+028,fd0a7b4,ppr_cluster,global route repaired,24,1.1,0.0,4.7,0,,34659,131914,0.810,
+028,fd0a7b4,ppr_cluster,detailed route,24,,,,,1,,,,"29 rounds (14479 3053 2319 168 52 35 28 28 5 5 4 4 3 3 3 3 3 5 2 2 2 then 1 for 8 rounds), 26 minutes at 12 threads, 720 mm; 1 M6 short at x 567.35 um on tile_ing_data[3686]"
+028,fd0a7b4,ppr_cluster,eco,24,1.8,0.0,-13.1,,,161506,161973,0.994,"trims to the bins' own targets; by a scratch reading of this database with its extracted parasitics, the configuration port registers sat 43.6 ps over the mean of the port registers (sign-off: at most 41.7); stopped in the patch's first round"
+028,8690543,ppr_cluster,eco,24,0.3,0.0,-13.9,,,161506,161973,0.994,"strip bins trimmed 10 ps after their targets: 161 delay-buffer swaps, and 16 swaps for setup; the same reading: 36.2 ps over the mean"
+028,8690543,ppr_cluster,patch,24,-0.2,-0.2,0.3,,0,,,,"round 1: one delay buffer out of the east margin channel's branch (11.9 ps late); 163 hold swaps, 3 delay cells, setup repair on 11 cells; 59 cells and 381 nets routed again (2993 49 22 1 1 0), the detailed route's M6 short among them"
+028,8690543,ppr_cluster,patch round 2,24,2.4,0.0,3.1,,0,,,,"197 hold swaps, 4 delay cells, setup repair on 2 cells; 6 cells and 214 nets routed again (161 20 8 0)"
+028,8690543,ppr_cluster,sign-off,24,2.4,0.0,2.1,,0,,5838,,"SIGNOFF PASS: 29 checks (-j 12, 25 minutes); port registers within 36.0 ps of their mean at SS (at most 41.7); clock slew 46.3 ps at TT; worst slew 295.6 ps; IR VDD 1.570% VSS 1.756%; 244.0 mW; flat timing passes; clock insertion strip to port register 25.6 ps at SS, 28.4 at TT, 33.6 at FF (run 027: 55.0, 52.0, 60.7), cluster pin to tile pin 283.4 ps at SS (plan 270)"

@@ -107,7 +107,7 @@ Signal metal and placement pictures
        (``layout_image.py final.gds OUT 1000 520 1``). The M7 crossings
        (violet) run over the lower tiles from the south strip to the
        upper tiles' pins; the strips and channels are dark with wire.
-     - final.gds of run 027, whose top passes sign-off
+     - final.gds of run 028, whose top passes sign-off
    * - ppr_tile_placed.png
      - The placed tile, drawn by flow/image.py.
      - 3_place.def of run 004
@@ -130,4 +130,4 @@ Drop map
        cell pin in each 2-pixel square, with the tile outlines and the
        feed points under the bumps, drawn by scripts/ir_picture.py
        (``make ir-table``), with every tile drawing its 23.76 mW.
-     - sign-off's ir folder of run 027
+     - sign-off's ir folder of run 028

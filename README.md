@@ -22,10 +22,9 @@ units, router markers and congestion maps).
 
 ## Status
 
-Sign-off (`signoff run`) passes at both levels and flat timing of both
-levels passes, but the design is not signed off while one of the
-project's own checks, clock insertion, misses (below), and release 1.0
-has not been made.
+Sign-off (`signoff run`) passes at both levels, but the design is not
+signed off while one of the project's own checks, clock insertion,
+misses (below), and release 1.0 has not been made.
 
 * Tile (`ppr_tile`): SIGNOFF PASS with 27 checks on run 025's database,
   which `make` built from a clean checkout of commit 5c5e242 on a new
@@ -38,29 +37,25 @@ has not been made.
   025's. Since commit 2d9f295 the tile's stages have other keys
   (flow/load.tcl changed; results unchanged), so a plain `make` builds
   it again.
-* Cluster (`ppr_cluster`): SIGNOFF PASS with 29 checks on run 027's
-  database (record runs/029_run_027_tile_input_slew.rst), on run 025's
-  tile with the views of commit 8c8c753. Setup +18.7 ps at SS, hold
-  +3.1 ps at FF, in both modes; routing, LVS, DRC (in 337 of the die's
-  1,682 windows), clocks (clock-pin slew 43.0 ps at TT, port skew
-  24.8 ps against 41.7), electrical (worst slew 306.8 ps at SS against
-  320, now at the tiles' pins too), static IR drop (VDD 1.543%, VSS
-  1.684%, at most 1.8%) and power (239.6 mW) pass. Its floorplan to
-  detailed route ran at commit 8c8c753, its ECO at commit 4513950, the
-  patch's first round by hand in a scratch folder at commit 7194be1 with
-  the flow's own command, and the second round and the finish at commit
-  4c92ced. `make` later reached the ECO and the first round only with
-  `-o`, since commits after them changed files that those stages read
-  (the patch settings, and flow/eco_patch.tcl, whose later change also
-  moves the split of a net of several loads), so a plain `make` from a
-  clean checkout builds them again and need not give the same database.
-* Run 026, the cluster before it, also passed sign-off (29 checks), but
-  its flat timing failed: 419 pins over the slew limit at SS, up to
-  789 ps, all at the upper tiles' input cells behind ingress wires that
-  climb the channels between the lower tiles on M3 or M5, where neither
-  the flow nor sign-off looked, since the tile's views had no slew limit
-  on their inputs. Run 027 buffers those wires (repair at global route,
-  and splits in the patch's two rounds), and its flat timing passes.
+* Cluster (`ppr_cluster`): SIGNOFF PASS with 29 checks on run 028's
+  database (record runs/030_run_028_strip_clock_bins.rst), on run 025's
+  tile with the views of commit 8c8c753. Setup +2.4 ps at SS, hold
+  +2.1 ps, in both modes; routing, LVS, DRC (in 337 of the die's 1,682
+  windows), clocks (clock-pin slew 46.3 ps at TT, port registers within
+  36.0 ps of their mean against 41.7), electrical (worst slew 295.6 ps
+  at SS against 320), static IR drop (VDD 1.570%, VSS 1.756%, at most
+  1.8%) and power (244.0 mW) pass. Run 028 keeps run 027's placement
+  (commit 8c8c753) and is built again from the clock tree with the
+  strip flops balanced to the tile registers that they talk to: its
+  clock tree, global and detailed route ran at commit fd0a7b4, its ECO,
+  patch rounds and finish at commit 8690543. Commit 8690543 changed
+  flow/clock_branches.tcl, which the clock tree and global route stages
+  read, in the routed trims only, so `make` reached the ECO with `-o`
+  for those stages' databases; a plain `make` from a clean checkout
+  builds them again.
+* Run 027, the cluster before it, also passed sign-off (29 checks; setup
+  +18.7 ps, hold +3.1 ps), with its strip flops up to 55.0 ps (SS) and
+  60.7 ps (FF) from their tiles' port registers.
 * Function and logic: the testbench passes its 12 runs, one of which
   (`+test=reset`) has six resets sampled low at one edge under full
   traffic and fails on the RTL before the descriptor strip's change; the
@@ -68,37 +63,40 @@ has not been made.
   mutants are all caught (30 of 30 and 20 of 20). One tile mutant
   survives by design of the bench's length (a counter's bit 31,
   doc/spec.rst, Verification).
-* Own checks on run 027 with run 025's tile: flat timing of both levels
-  passes in both modes at SS and FF (setup +5.7 ps at SS inside the
-  tiles, hold +0.04 ps at FF on `u_tile3/cfg_rsp_rdata[18]` to
-  `reply_mid_data[114]`, no pin over its slew limit), the
+* Own checks on run 028 with run 025's tile: flat timing of both levels
+  passes in both modes at SS and FF (setup +2.4 ps at SS on
+  `u_cfg.head_data[3]` to `u_cfg.command_count[14]`, hold +0.5 ps at FF
+  on `scan_in[1]` to `u_tile0/entries[828]`, no pin over its slew
+  limit), the
   gate-level scan shift (16 chains, 84,121 flops) and the four-state
-  reset simulation (RTL, the tile's netlist and the top's) pass, and the
-  SLVT share is 5.24% (22,955 of 437,693 cells), and the static drop
-  per instance at 1.25 times peak meets 3% (worst u_tile6 on VSS, 2.14%;
-  doc/ir_instances.rst). One miss stands, in `signoff/pending`:
-  * clock insertion: strip flops run up to 55.0 ps (SS), 52.0 ps (TT)
-    and 60.7 ps (FF) away from their tiles' port registers, against 20
-    (run 026: 44.8, 38.1 and 42.6); tile pin 268.7 ps (at most 270), any
-    flop 539.1 ps (at most 595) and skew over all flops 87.0, 80.5 and
-    79.4 ps at SS, TT and FF (at most 100) are met. Closing it needs the
-    strips' and the tiles' port-register trees changed together (run
-    record 026).
+  reset simulation (RTL, the tile's netlist and the top's) pass, the
+  SLVT share is 5.31% (23,360 of 439,590 cells), and the static drop
+  per instance at 1.25 times peak meets 3% (worst u_tile6 on VSS, 2.22%;
+  doc/ir_instances.rst).
+  One check misses, in `signoff/pending`:
+  * clock insertion: strip flops run up to 25.6 ps (SS), 28.4 ps (TT)
+    and 33.6 ps (FF) from their tiles' port registers, against 20 (run
+    027: 55.0, 52.0 and 60.7; the figure listed for this miss since run
+    023: 42.4, 32.4 and 38.0), and the cluster pin reaches a tile pin in
+    283.4 ps at SS against the plan's 270 (run 027: 268.7); any flop
+    550.2 ps (at most 595) and skew over all flops 96.3, 89.0 and
+    93.0 ps (at most 100) are met. The causes are in the pending row and
+    run record 030.
 * Hand-off: `make handoff` writes both levels' views and fails unless
   the tile's views are those that the cluster's sign-off read. With run
-  027's sign-off record it wrote both levels' views, and the manifest
+  028's sign-off record it wrote both levels' views, and the manifest
   names that record's verdict (PASS).
 * The picture above is run 015's; in doc/images the routed top and the
-  drop map are run 027's, the others from earlier runs (each named
-  there). Run 027 keeps the floorplan; its repair at global route
-  buffers 420 nets, and its patch rounds add 34 and 21 cells.
-* Patch pieces that neither run 026's nor run 027's layout needs stay
+  drop map are run 028's, the others from earlier runs (each named
+  there). Run 028 keeps run 027's placement; its repair at global route
+  buffers 410 nets, and its patch rounds add 59 and 6 cells.
+* Patch pieces that none of runs 026 to 028 needs stay
   out of the top's build since commit 349f1e4, with their procedures in
   flow/eco_fixes.tcl: cutting the south strip's strap ends back to
   their last via (the floorplan does it since commit dd252a0), taking
   out supply via stacks at the detailed route's markers, and named wire
   edits. The finish stage still narrows M5 pads for databases
-  floorplanned before the floorplan did it (none on runs 026 and 027).
+  floorplanned before the floorplan did it (none on runs 026 to 028).
 
 ## Targets and results
 
@@ -115,33 +113,36 @@ commit 2d9f295 through global route, commit 506a29e for the detailed
 route and ECO, and commit 349f1e4 for the patch and finish, and the
 run-027 figures (the top) from commit 8c8c753 through detailed route,
 commit 4513950 for the ECO, commit 7194be1 for the patch's first round
-and commit 4c92ced for its second round and the finish.
+and commit 4c92ced for its second round and the finish, and the
+run-028 figures (the top, on run 027's placement) from commit fd0a7b4
+for the clock tree, global and detailed route and commit 8690543 for
+the ECO, patch and finish.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, tile | 833 ps | met: setup +5.7 ps at sign-off (run 014: +5.5 ps) | 024, 025 sign-off |
 | hold, tile, at FF | 8 ps uncertainty | met: +1.6 ps | 024, 025 sign-off |
-| core clock, cluster | 833 ps | met: setup +18.7 ps at SS, hold +3.1 ps at FF, both modes (run 026: +5.7 ps and +2.2 ps) | 027 sign-off |
-| flat timing, both levels | 833 ps, and the kit's slew limit at every pin | met: func setup +5.7 ps at SS, +155.6 ps at FF, hold +7.2 ps at SS, +0.04 ps at FF; shift met (hold +24.7 ps at SS, +0.4 ps at FF); no pin over its slew limit (run 026: setup -1.2 ps, hold -1.9 ps, 419 pins over at SS, up to 789 ps) | 027, make flat-timing |
+| core clock, cluster | 833 ps | met: setup +2.4 ps at SS, hold +2.1 ps, both modes (run 027: +18.7 ps and +3.1 ps) | 028 sign-off |
+| flat timing, both levels | 833 ps, and the kit's slew limit at every pin | met: func setup +2.4 ps at SS, +128.8 ps at FF, hold +8.1 ps at SS, +0.5 ps at FF; shift met (hold +15.7 ps at SS, +3.1 ps at FF); no pin over its slew limit (run 026: setup -1.2 ps, hold -1.9 ps, 419 pins over at SS, up to 789 ps) | 028, make flat-timing |
 | throughput | 2.0 cycles per descriptor | 2.000 | bench, test=workload |
 | tile latency | 10 cycles | 9 cycles (asserted in every run) | bench |
 | tile cells | about 25,000 planned, at most 50,000 | 37,370 logic cells in sign-off's count (buffers and ties aside), 37,432 synthesized; 50,611 placed with buffers, taps and the tree | 014 sign-off |
-| top's own cells | about 14,000 planned, at most 28,000 | 17,174 synthesized, 16,773 in sign-off's count (buffers and ties aside), 32,766 placed with buffers, the tree and repair at global route | 027 sign-off |
+| top's own cells | about 14,000 planned, at most 28,000 | 17,174 synthesized, 16,773 in sign-off's count (buffers and ties aside), 34,702 placed with buffers, the tree and repair | 028 sign-off |
 | tile utilization | 52% | 54.6% (8,232 um2 of cells at the side of 125.376 um; the placement repairs on a 1.5 times wire estimate now) | 014 sign-off |
 | cluster outline | from the tile side | 572.51 x 287.82 um, routed; proposed for the limits | 011 |
 | insertion, tile pin to flop | 290 ps planned | 256.8 ps at SS | 014 sign-off |
-| insertion and skew across both levels | 595 ps, skew 100 ps | cluster pin to tile pin 268.7 ps (met, limit 270), to any flop 539.1 ps (met), skew over all flops 87.0 ps at SS, 80.5 ps at TT, 79.4 ps at FF (met), strip flop to its tile's port register up to 55.0 ps at SS, 52.0 ps at TT and 60.7 ps at FF (limit 20 ps; run 026: 44.8 ps at SS) | 027, make clock-insertion |
-| skew | 100 ps | tile 54.7 ps (014); top: its port registers within 24.8 ps of their mean at SS (sign-off's limit 41.7 ps) | 014, 027 sign-off |
-| clock-pin slew at TT | 60 ps | tile 58.8 ps (met, run 024); top 43.0 ps (met; run 023: 68.2 ps) | 024, 027 sign-off |
-| Vt mix | SLVT at most 25% | 5.24% of cells (22,955 of 437,693 at both levels) | 027, make slvt-share |
+| insertion and skew across both levels | 595 ps, skew 100 ps | to any flop 550.2 ps (met), skew over all flops 96.3 ps at SS, 89.0 ps at TT, 93.0 ps at FF (met); cluster pin to tile pin 283.4 ps at SS (missed, plan 270; run 027: 268.7 ps); strip flop to its tile's port register up to 25.6 ps at SS, 28.4 ps at TT and 33.6 ps at FF (missed, limit 20 ps; run 027: 55.0, 52.0 and 60.7 ps) | 028, make clock-insertion |
+| skew | 100 ps | tile 54.7 ps (014); top: its port registers within 36.0 ps of their mean at SS (sign-off's limit 41.7 ps; run 027: 24.8 ps) | 014, 028 sign-off |
+| clock-pin slew at TT | 60 ps | tile 58.8 ps (met, run 024); top 46.3 ps (met) | 024, 028 sign-off |
+| Vt mix | SLVT at most 25% | 5.31% of cells (23,360 of 439,590 at both levels) | 028, make slvt-share |
 | static IR drop, tile | 0.6% of the 2.4% | 0.537% (VDD) at 23.76 mW | 024 sign-off |
-| static IR drop, top | 1.8% of the 2.4% | met: 1.543% on VDD, 1.684% on VSS, with every tile drawing 23.76 mW (run 026: 1.563% and 1.624%) | 027 sign-off |
-| static IR drop per instance | 3% at 1.25 x peak | met: worst u_tile6 VSS 2.14% (run 026: 2.03%) | 027, make ir-table |
+| static IR drop, top | 1.8% of the 2.4% | met: 1.570% on VDD, 1.756% on VSS, with every tile drawing 23.76 mW (run 027: 1.543% and 1.684%) | 028 sign-off |
+| static IR drop per instance | 3% at 1.25 x peak | met: worst u_tile6 VSS 2.22% (run 027: 2.14%) | 028, make ir-table |
 | tile power at TT, workload | about 22 mW | 23.76 mW | 024 sign-off |
 | DRC, tile | no class beyond a stock block's | passes; no router marker, no short | 024 sign-off |
-| DRC, cluster | no class beyond a stock block's | met: no marker outside the stock classes in sign-off's sample of 337 of 1,682 windows; no router marker; LVS passes | 027 sign-off |
-| global-route overflow, cluster | none | runs 018, 020 to 026: none; run 027: 2 in the first pass, before repair (run 019: 5) | 018 to 027 |
-| mutants | at least 85% caught | tile passes, one survivor (a counter's bit 31) in run 014's draw; cluster 30 of 30 and 20 of 20 | 014, 027 sign-off |
+| DRC, cluster | no class beyond a stock block's | met: no marker outside the stock classes in sign-off's sample of 337 of 1,682 windows; no router marker; LVS passes | 028 sign-off |
+| global-route overflow, cluster | none | runs 018, 020 to 026 and 028: none; run 027: 2 in the first pass, before repair (run 019: 5) | 018 to 028 |
+| mutants | at least 85% caught | tile passes, one survivor (a counter's bit 31) in run 014's draw; cluster 30 of 30 and 20 of 20 | 014, 028 sign-off |
 | coverage | 90% lines and branches | tile 99.5% lines, 99.2% branches | 014 sign-off |
 
 ## Layout of the repository
